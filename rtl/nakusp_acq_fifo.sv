@@ -134,14 +134,14 @@ module nakusp_acq_fifo (
 
   logic [3:0] rd_binary;
   logic       rd_clear;
-  logic [2:0] rd_stop_count;
+  logic [6:0] rd_stop_history;
   logic       pop;
 
   assign rd_binary = gray_to_binary(rd_gray);
   assign rd_valid  = rd_rst_n & (rd_gray != wr_gray_sync);
   assign rd_data   = storage[rd_binary[2:0]];
   assign pop       = rd_valid & rd_ready;
-  assign rd_clear  = ~rd_rst_n & (&rd_stop_count);
+  assign rd_clear  = ~rd_rst_n & (&rd_stop_history);
 
   // Write pointer synchronizer
   nakusp_sync #(
@@ -153,13 +153,10 @@ module nakusp_acq_fifo (
     .q   (wr_gray_sync)
   );
 
-  // Stop count
+  // Stop history. A shift register rather than a counter, so that the clear
+  // comes seven edges into a reset even from an unknown power-up state.
   always_ff @(posedge core_clk) begin
-    if (rd_rst_n) begin
-      rd_stop_count <= '0;
-    end else if (!rd_clear) begin
-      rd_stop_count <= rd_stop_count + 3'd1;
-    end
+    rd_stop_history <= {rd_stop_history[5:0], ~rd_rst_n};
   end
 
   // Read pointer

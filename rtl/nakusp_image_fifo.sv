@@ -100,7 +100,17 @@ module nakusp_image_fifo #(
   // multiplexer to keep the port's input delay off a gate's enable pin.
   always_ff @(posedge core_clk) begin
     if (pop) begin
-      {m_img_tuser, m_img_tlast, m_img_tdata} <= entry[read_point];
+      m_img_tdata <= entry[read_point][31:0];
+    end
+  end
+
+  // Frame and row marks are known from reset, as m_img_tvalid is
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      m_img_tuser <= 1'b0;
+      m_img_tlast <= 1'b0;
+    end else if (pop) begin
+      {m_img_tuser, m_img_tlast} <= entry[read_point][33:32];
     end
   end
 

@@ -247,8 +247,10 @@ module nakusp_reg_block #(
   // ==========================================================================
 
   // The handshake runs to its end through a configuration reset, so a table
-  // write is done whole and no new request starts while tbl_ack is high.
-  always_ff @(posedge cfg_clk) begin
+  // write is done whole and no new request starts while tbl_ack is high. The
+  // core reset acts at once, because cfg_clk may not run until the divider's
+  // phase is set at its release.
+  always_ff @(posedge cfg_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tbl_req     <= 1'b0;
       tbl_release <= 1'b0;
@@ -283,7 +285,7 @@ module nakusp_reg_block #(
   assign register_write = write_launch & ~write_table;
 
   // Control
-  always_ff @(posedge cfg_clk) begin
+  always_ff @(posedge cfg_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ctrl_enable <= 1'b0;
       zone_first  <= '0;
@@ -305,7 +307,7 @@ module nakusp_reg_block #(
     abort_parity <= aborts[0];
   end
 
-  always_ff @(posedge cfg_clk) begin
+  always_ff @(posedge cfg_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       aborted <= 1'b0;
     end else if (aborts[0] != abort_parity) begin
