@@ -15,10 +15,12 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place cts global-route route final early check-floorplan scan-sim reset-xsim picture clean-layout ci FORCE
+.PHONY: synth floorplan place cts global-route route final early check-floorplan scan-sim reset-xsim picture \
+        routed-picture clock-report signoff clean-layout ci FORCE
 
 include flow/synth.mk
 include flow/layout.mk
+include flow/views.mk
 
 export NETLIST    = $(SYNTH_NETLIST)
 export SDC_FILE   = constraints/flow.sdc
@@ -55,7 +57,8 @@ $(eval $(call stage,scan_stitch,$(BUILD_DIR)/global_place.stamp,$(SCAN_STITCH_SE
 $(eval $(call stage,repair,$(BUILD_DIR)/scan_stitch.stamp $(CONSTRAINTS),$(REPAIR_SETTINGS)))
 $(eval $(call stage,detail_place,$(BUILD_DIR)/repair.stamp $(CONSTRAINTS),$(DETAIL_PLACE_SETTINGS)))
 $(eval $(call stage,cts,$(BUILD_DIR)/detail_place.stamp $(CONSTRAINTS),$(CTS_SETTINGS)))
-$(eval $(call stage,global_route,$(BUILD_DIR)/cts.stamp $(CONSTRAINTS),$(GLOBAL_ROUTE_SETTINGS)))
+$(eval $(call stage,hold,$(BUILD_DIR)/cts.stamp $(CONSTRAINTS),$(HOLD_SETTINGS)))
+$(eval $(call stage,global_route,$(BUILD_DIR)/hold.stamp $(CONSTRAINTS),$(GLOBAL_ROUTE_SETTINGS)))
 $(eval $(call stage,detail_route,$(BUILD_DIR)/global_route.stamp $(CONSTRAINTS),$(DETAIL_ROUTE_SETTINGS)))
 $(eval $(call stage,final,$(BUILD_DIR)/detail_route.stamp flow/scripts/stream.sh,$(FINAL_SETTINGS)))
 
@@ -70,17 +73,19 @@ $(BUILD_DIR)/scan_stitch.stamp:  | $(BUILD_DIR)/global_place.odb
 $(BUILD_DIR)/repair.stamp:       | $(BUILD_DIR)/scan_stitch.odb
 $(BUILD_DIR)/detail_place.stamp: | $(BUILD_DIR)/repair.odb
 $(BUILD_DIR)/cts.stamp:          | $(BUILD_DIR)/detail_place.odb
-$(BUILD_DIR)/global_route.stamp: | $(BUILD_DIR)/cts.odb
+$(BUILD_DIR)/hold.stamp:         | $(BUILD_DIR)/cts.odb
+$(BUILD_DIR)/global_route.stamp: | $(BUILD_DIR)/hold.odb
 $(BUILD_DIR)/detail_route.stamp: | $(BUILD_DIR)/global_route.odb
 $(BUILD_DIR)/final.stamp:        | $(BUILD_DIR)/detail_route.odb
 
-PLACED_DB := $(BUILD_DIR)/detail_place.odb
+PLACED_DB ?= $(BUILD_DIR)/detail_place.odb
+CLOCK_STAGE ?= cts
 
 floorplan: $(BUILD_DIR)/pdn.odb
 
 place: $(BUILD_DIR)/reports/place.txt
 
-cts: $(BUILD_DIR)/reports/clock_groups.txt
+cts: $(BUILD_DIR)/cts.odb
 
 global-route: $(BUILD_DIR)/global_route.odb
 
@@ -95,12 +100,17 @@ $(BUILD_DIR)/reports/place.txt: $(PLACED_DB) flow/scripts/report_place.tcl flow/
 	  status=$$?; grep -v '^\[INFO ODB' $@.log > $@.part; rm $@.log; \
 	  test $$status -eq 0 && mv $@.part $@
 
-# Insertion delay and skew of the built tree by sink group
-$(BUILD_DIR)/reports/clock_groups.txt: $(BUILD_DIR)/cts.odb scripts/report_clock_groups.tcl flow/layout.mk $(CONSTRAINTS)
-	@mkdir -p $(@D)
-	CLOCK_STAGE=cts $(OPENROAD) -no_init -no_splash -exit scripts/report_clock_groups.tcl > $@.log 2>&1; \
-	  status=$$?; grep -v '^\[INFO ODB' $@.log > $@.part; rm $@.log; \
-	  test $$status -eq 0 && mv $@.part $@
+# Insertion delay and skew of the built tree by sink group, at either stage
+clock-report: $(BUILD_DIR)/$(CLOCK_STAGE).odb scripts/report_clock_groups.tcl
+	@mkdir -p $(BUILD_DIR)/reports
+	rm -f $(BUILD_DIR)/reports/clocks_$(CLOCK_STAGE).txt.part
+	for corner in slow fast; do \
+	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner $(OPENROAD) -no_init -no_splash -exit \
+	    scripts/report_clock_groups.tcl > $(BUILD_DIR)/reports/clocks.log 2>&1 || exit 1; \
+	  grep -v '^\[INFO ODB' $(BUILD_DIR)/reports/clocks.log >> $(BUILD_DIR)/reports/clocks_$(CLOCK_STAGE).txt.part; \
+	done
+	mv $(BUILD_DIR)/reports/clocks_$(CLOCK_STAGE).txt.part $(BUILD_DIR)/reports/clocks_$(CLOCK_STAGE).txt
+	grep -A16 '^== Clock groups' $(BUILD_DIR)/reports/clocks_$(CLOCK_STAGE).txt
 
 # The stream is written by KLayout from the final DEF, with fill
 $(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.odb flow/scripts/stream.sh
@@ -130,6 +140,17 @@ $(BUILD_DIR)/placed.png: $(PLACED_DB) flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ PLACED_DB=$(PLACED_DB) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/picture.tcl
 	test -s $@
+
+routed-picture: $(BUILD_DIR)/routed.png
+
+$(BUILD_DIR)/routed.png: $(BUILD_DIR)/final.odb flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PLACED_DB=$(BUILD_DIR)/final.odb SHOW_ROUTING=1 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/picture.tcl
+	test -s $@
+
+# Every stage to GDS, the views, the sign-off command and the own checks
+signoff:
+	scripts/signoff.sh
 
 ci:
 	scripts/ci.sh

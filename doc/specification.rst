@@ -198,8 +198,13 @@ Each domain has its own active-low reset. Each pin passes through a
 two-stage synchronizer of its own clock, for assertion as well as release, so
 that no register of a live domain sees an asynchronous change. The core and
 acquisition resets are also synchronized into each other's domain for the
-acquisition FIFO, and the core reset into the ``cfg_clk`` domain for
-``CTRL``, ``ZONE`` and the AXI4-Lite ready signals.
+acquisition FIFO, and the core reset into the ``cfg_clk`` domain for the
+AXI4-Lite ready signals. ``CTRL``, ``ZONE``, the abort flag and the table
+handshake take the synchronized core reset asynchronously. ``cfg_clk`` does
+not run until the divider's phase is set at the core reset's release, so a
+synchronous reset would leave them unknown after power-up. Their release is
+timed as a recovery check, because ``cfg_clk`` is a gated copy of
+``core_clk``.
 
 The acquisition FIFO empties in two steps. On either reset each half first
 stops, lowering ``s_acq_tready`` or popping nothing, and clears its own
@@ -211,6 +216,28 @@ release ``s_acq_tready`` waits until the pointer synchronizers have settled.
 In test mode each domain's reset comes from its pin through a multiplexer
 after the synchronizer, so shifting the synchronizer's flops never resets a
 chain.
+
+The read half of the acquisition FIFO counts the cycles of its reset in a
+seven-bit shift register rather than a counter, so that its pointer clears
+seven cycles into a reset from an unknown power-up state too.
+
+2.3 Clock trees
+---------------
+
+Each clock pin on the top edge feeds a trunk of ``clkbuf_16`` buffers, one
+every 450 um, that runs down and then across to the centre of its sinks. The
+``core_clk`` trunk ends at the elbow cluster and the ``acq_clk`` trunk at
+the FIFO's write side by the notch corner. The tool's tree is built below
+each trunk end and below every clock gate, without the tool's insertion
+delays. The 20 SRAM clock pins are taken off the tree before it is built and
+each gets a buffer of its own beside the pin, fed from the net above the
+nearest leaf buffer, so that the pin sits at the depth of the registers
+around it, its port registers among them. Each clock gate whose registers
+arrive late is then moved up its own branch to the buffer whose output
+arrives that much earlier. ``s_axil_aclk`` is removed before the tree is
+built, because a second clock on the net of ``cfg_clk`` stops the tree
+builder, and returns with the constraints, which are read again after the
+tree so that the port delays count from the registers' mean arrival.
 
 3 Test
 ======

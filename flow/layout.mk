@@ -167,18 +167,32 @@ DETAIL_PLACE_SETTINGS = PLACE_PADDING TIE_CELL_PADDING
 # Clock trees
 # ------------------------------------------------------------------------------
 
-export CTS_ROOT_BUFFER      = sky130_fd_sc_hd__clkbuf_16
-export CTS_BUFFERS          = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export CTS_CLUSTER_SIZE     = 30
-export CTS_CLUSTER_DIAMETER = 100
-export CTS_GATE_TOLERANCE   = 0.15
-export CTS_GATE_PASSES      = 1
-export CTS_ROOT_WIRE        = 400
-export HOLD_MARGIN          = 0.03
+export CTS_ROOT_BUFFER       = sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS           = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE      = 30
+export CTS_CLUSTER_DIAMETER  = 100
+export CTS_TRUNK_STEP        = 450
+export CTS_BALANCE_PASSES    = 1
+export CTS_BALANCE_TOLERANCE = 0.15
+export CTS_RAISE_BUFFERS     = 0
+export CTS_DELAY_BUFFER      = sky130_fd_sc_hd__clkbuf_2
+export CTS_DELAY_STEP        = 0.3
+export CTS_DELAY_LIMIT       = 0
 
 CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-               CTS_GATE_TOLERANCE CTS_GATE_PASSES CTS_ROOT_WIRE HOLD_MARGIN SETUP_MARGIN \
+               CTS_TRUNK_STEP CTS_BALANCE_PASSES CTS_BALANCE_TOLERANCE CTS_RAISE_BUFFERS CTS_DELAY_BUFFER \
+               CTS_DELAY_STEP CTS_DELAY_LIMIT CLOCK_GATE_CELLS SETUP_MARGIN \
                MAX_BUFFER_PERCENT PLACE_PADDING TIE_CELL_PADDING MACRO_HALO PORT_GAP
+
+# ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+
+# The fast corner alone is loaded, so the margin also covers the slower
+# routed parasitics that come later.
+export HOLD_MARGIN = 0.1
+
+HOLD_SETTINGS = HOLD_MARGIN MAX_BUFFER_PERCENT PLACE_PADDING TIE_CELL_PADDING
 
 # ------------------------------------------------------------------------------
 # Global route
@@ -210,9 +224,8 @@ DETAIL_ROUTE_SETTINGS = ROUTE_ITERATIONS ROUTE_REPORT_STEP DIODE_CELL ANTENNA_IT
 
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
                     sky130_fd_sc_hd__fill_8
-export FILL_RULES = $(PLATFORM_DIR)/fill.json
 
-FINAL_SETTINGS = FILL_CELLS FILL_RULES
+FINAL_SETTINGS = FILL_CELLS
 
 # ------------------------------------------------------------------------------
 # Placement reports

@@ -3,6 +3,8 @@
 # Clock insertion delay and skew by sink group
 # ==============================================================================
 
+# One corner a session, since a generated clock's latency mixes corners
+set session_corners $::env(CLOCK_CORNER)
 source [file join [file dirname [info script]] .. flow scripts open.tcl]
 open_stage $::env(CLOCK_STAGE)
 
@@ -121,7 +123,7 @@ proc report_group {name pins clock reference} {
   if {[llength $pins] == 0} {
     error "clock group $name is empty"
   }
-  foreach scene {slow fast} {
+  foreach scene $::session_corners {
     set times [lmap pin $pins {arrival $pin $clock $scene}]
     set low  [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
@@ -147,5 +149,5 @@ report_group "acq_clk registers"  [dict get $by_clock acq_clk] acq_clk ""
 report_group "cfg_clk registers"  [dict get $by_clock cfg_clk] cfg_clk ""
 
 puts "== Clock skew"
-report_clock_skew -setup -scenes slow
-report_clock_skew -hold -scenes fast
+report_clock_skew -setup
+report_clock_skew -hold

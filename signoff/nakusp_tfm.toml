@@ -8,8 +8,8 @@ design  = "design.json"
 
 [files]
 synth = "build/nakusp_tfm/synth/1_synth.v"
-odb   = "build/nakusp_tfm/detail_place.odb"
-gds   = "build/nakusp_tfm/final.gds"
+odb   = "build/nakusp_tfm/final.odb"
+gds   = "build/nakusp_tfm/nakusp_tfm.gds"
 
 # ============================================================================
 # Modes

@@ -33,12 +33,95 @@ foreach macro [macros] {
 # the tree builder (CTS-0114). It returns with the constraints below.
 delete_generated_clock [get_clocks s_axil_aclk]
 
+# ------------------------------------------------------------------------------
+# Trunks
+# ------------------------------------------------------------------------------
+
+# Each clock pin on the top edge feeds a chain of buffers that runs down and
+# then across to the centre of its sinks: for core_clk the elbow cluster, for
+# acq_clk the FIFO's write side at the notch corner. Left to the tree
+# builder, the 2 mm wire from the pin was driven by the port alone, with a
+# 2.3 ns slew and 2.8 ns before the first buffer.
+proc build_trunk {port_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set net [$bterm getNet]
+  lassign [box_microns [[lindex [$bterm getBPins] 0] getBBox]] bx1 by1 bx2 by2
+  set pin_x [expr {($bx1 + $bx2) / 2.0}]
+  set pin_y [expr {($by1 + $by2) / 2.0}]
+
+  set sinks [$net getITerms]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [box_microns [[$iterm getInst] getBBox]] x1 y1 x2 y2
+    set sum_x [expr {$sum_x + ($x1 + $x2) / 2.0}]
+    set sum_y [expr {$sum_y + ($y1 + $y2) / 2.0}]
+  }
+  set centre_x [expr {$sum_x / [llength $sinks]}]
+  set centre_y [expr {$sum_y / [llength $sinks]}]
+
+  set down   [expr {$pin_y - $centre_y}]
+  set across [expr {$centre_x - $pin_x}]
+  set length [expr {abs($down) + abs($across)}]
+  set count  [expr {max(1, int(ceil($length / $::env(CTS_TRUNK_STEP))))}]
+  set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+
+  set feed $net
+  for {set k 1} {$k <= $count} {incr k} {
+    set distance [expr {$length * $k / $count}]
+    if {$distance <= abs($down)} {
+      set x $pin_x
+      set y [expr {$pin_y - $distance * ($down < 0 ? -1 : 1)}]
+    } else {
+      set x [expr {$pin_x + ($distance - abs($down)) * ($across < 0 ? -1 : 1)}]
+      set y $centre_y
+    }
+    set buffer [odb::dbInst_create $block $master clktrunk_${port_name}_$k]
+    set output [odb::dbNet_create $block clknet_trunk_${port_name}_$k]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    set feed $output
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  puts [format "Trunk %-8s %d buffers from (%.0f, %.0f) to (%.0f, %.0f) for %d sinks" \
+    $port_name $count $pin_x $pin_y $centre_x $centre_y [llength $sinks]]
+  return [$feed getName]
+}
+
+set tree_nets [list [build_trunk core_clk] [build_trunk acq_clk]]
+
+# Every gated branch is named too, or it gets no tree below its gate.
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+    lappend tree_nets [[$gated getNet] getName]
+  }
+}
+
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::env(TIE_CELL_PADDING) \
+  -right $::env(TIE_CELL_PADDING)
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
 # The tree's own non-default rule on the root nets stops later repairs
 # (ODB-0445, GRT-0183), so the tree is built without one. With insertion
 # delays, the clock gates went on a tree of their own whose estimates put the
 # gated registers 2 ns apart, so each gate is taken as a plain sink and
-# balanced below.
+# balanced below. The net names go in as one string, because the tool splits
+# them at spaces and escaped brackets would not survive a Tcl list.
 clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable \
@@ -46,10 +129,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -no_insertion_delay \
   -apply_ndr none
-
-# The root buffers sit at the centre of their sinks, 2 mm from the clock pins
-# on the top edge, and the tool's own wire limit leaves that wire whole.
-repair_clock_nets -max_wire_length $::env(CTS_ROOT_WIRE)
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # SRAM clock taps
@@ -139,10 +219,14 @@ foreach {iterm clock_net} $sram_clocks {
 
   set feed [[$nearest findITerm A] getNet]
   set name [string map {. _ / _} "[$macro getName]_[[$iterm getMTerm] getName]"]
-  $iterm connect $feed
-  insert_buffer -buffer_cell [[$nearest getMaster] getName] -net [$feed getName] \
-    -load_pins [list [$macro getName]/[[$iterm getMTerm] getName]] -location $location \
-    -buffer_name clktap_$name -net_name clknet_tap_$name
+  set tap [odb::dbInst_create $block [$nearest getMaster] clktap_$name]
+  set tap_net [odb::dbNet_create $block clknet_tap_$name]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $feed
+  [$tap findITerm X] connect $tap_net
+  $iterm connect $tap_net
+  $tap setLocation [ord::microns_to_dbu [lindex $location 0]] [ord::microns_to_dbu [lindex $location 1]]
+  $tap setPlacementStatus PLACED
   puts [format "SRAM tap %-28s from %-32s %7.1f um" "[$macro getName]/[[$iterm getMTerm] getName]" \
     [$nearest getName] $best]
 }
@@ -157,7 +241,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::env(TIE_CELL_PAD
 detailed_placement
 
 # ------------------------------------------------------------------------------
-# Clock gate balance
+# Branch balance
 # ------------------------------------------------------------------------------
 
 # The port delays count from the registers' mean clock arrival, which exists
@@ -165,6 +249,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+report_worst_slack -max
 
 # Latest arrival of a rising clock edge at the slow corner, in ns
 proc arrival {pin} {
@@ -181,23 +266,6 @@ proc arrival {pin} {
   return $latest
 }
 
-# The gate or port at the top of a register's own branch
-proc branch_root {iterm} {
-  while {1} {
-    set net [$iterm getNet]
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set inst [driver $net]
-    if {$inst eq "" || ![is_buffer $inst]} {
-      return [expr {$inst eq "" ? "" : [$inst getName]}]
-    }
-    set iterm [$inst findITerm A]
-  }
-}
-
 proc is_clock_gate {master} {
   foreach pattern $::env(CLOCK_GATE_CELLS) {
     if {[string match $pattern [$master getName]]} {
@@ -207,63 +275,164 @@ proc is_clock_gate {master} {
   return 0
 }
 
-# A gate whose registers come late moves up its own branch to the buffer
-# whose output arrives that much earlier. A second pass, for the delay of the
-# new wires, loaded the upper buffers and raised the skew from 2.1 to 2.9 ns.
-for {set pass 1} {$pass <= $::env(CTS_GATE_PASSES)} {incr pass} {
-  report_worst_slack -max
-  set branches [dict create]
-  foreach inst [$block getInsts] {
+proc input_pin {inst} {
+  set pin [$inst findITerm A]
+  return [expr {$pin eq "NULL" ? [$inst findITerm CLK] : $pin}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# The clock gate above a net, through buffers only, or else its driver
+proc branch_head {net} {
+  set leaf [driver $net]
+  set inst $leaf
+  while {$inst ne "" && [is_buffer $inst]} {
+    set inst [driver [[$inst findITerm A] getNet]]
+  }
+  if {$inst ne "" && [is_clock_gate [$inst getMaster]]} {
+    return $inst
+  }
+  return $leaf
+}
+
+# Registers by their leaf buffer or clock gate, and by clock
+proc leaf_drivers {} {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [is_clock_gate $master]} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set time [arrival [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]
-        if {$time ne ""} {
-          dict lappend branches [branch_root $iterm] $time
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set leaf [branch_head [$clock_pin getNet]]
+    set pin [sta::find_pin [$inst getName]/CLK]
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    set time [arrival $pin]
+    if {$leaf eq "" || [llength $clocks] != 1 || $time eq ""} {
+      continue
+    }
+    set key [list [lindex $clocks 0] [$leaf getName]]
+    if {[dict exists $groups {*}$key]} {
+      dict set groups {*}$key [linsert [dict get $groups {*}$key] end $time]
+    } else {
+      dict set groups {*}$key [list $time]
+    }
+  }
+  return $groups
+}
+
+proc report_spread {title groups} {
+  dict for {clock leaves} $groups {
+    set times {}
+    dict for {leaf values} $leaves {
+      lappend times {*}$values
+    }
+    puts [format "%-16s %-9s %5d registers  min %6.3f  mean %6.3f  max %6.3f ns" $title $clock \
+      [llength $times] [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
+  }
+}
+
+# A late leaf moves up its own branch to the buffer whose output arrives
+# that much earlier. An early leaf gets delay buffers in front of it. A leaf
+# below one that moved in the same pass waits for the next, since its own
+# registers moved with it. The target is the mean arrival of the registers
+# on free branches. Leaf buffers raised as well as gates loaded the
+# upper buffers so much that the latest register went from 8.2 to 11.9 ns,
+# so by default only the gates move.
+set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+set inserted 0
+for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
+  set groups [leaf_drivers]
+  report_spread "pass $pass" $groups
+  set moved {}
+  set raised 0
+  set delayed 0
+  dict for {clock leaves} $groups {
+    set times {}
+    dict for {leaf values} $leaves {
+      if {![is_clock_gate [[$block findInst $leaf] getMaster]]} {
+        lappend times {*}$values
+      }
+    }
+    if {[llength $times] == 0} {
+      continue
+    }
+    set target [mean $times]
+    dict for {name values} $leaves {
+      set leaf [$block findInst $name]
+      set error [expr {[mean $values] - $target}]
+      if {abs($error) < $::env(CTS_BALANCE_TOLERANCE)} {
+        continue
+      }
+      set input [input_pin $leaf]
+      set ancestor [driver [$input getNet]]
+      set blocked 0
+      while {$ancestor ne "" && [is_buffer $ancestor]} {
+        if {[$ancestor getName] in $moved} {
+          set blocked 1
+        }
+        set ancestor [driver [[$ancestor findITerm A] getNet]]
+      }
+      if {$blocked} {
+        continue
+      }
+      set input_time [arrival [sta::find_pin $name/[[$input getMTerm] getName]]]
+      if {$error > 0 && !$::env(CTS_RAISE_BUFFERS) && ![is_clock_gate [$leaf getMaster]]} {
+        continue
+      }
+      if {$error > 0} {
+        set wanted [expr {$input_time - $error}]
+        set best ""
+        set best_error $error
+        set buffer [driver [$input getNet]]
+        while {$buffer ne "" && [is_buffer $buffer]} {
+          set miss [expr {abs([arrival [sta::find_pin [$buffer getName]/A]] - $wanted)}]
+          if {$miss < $best_error} {
+            set best $buffer
+            set best_error $miss
+          }
+          set buffer [driver [[$buffer findITerm A] getNet]]
+        }
+        if {$best ne ""} {
+          $input disconnect
+          $input connect [[$best findITerm A] getNet]
+          lappend moved $name
+          incr raised
+        }
+      } else {
+        set count [expr {min($::env(CTS_DELAY_LIMIT), int(round(-$error / $::env(CTS_DELAY_STEP))))}]
+        lassign [$leaf getLocation] x y
+        for {set k 0} {$k < $count} {incr k} {
+          set feed [$input getNet]
+          set buffer [odb::dbInst_create $block $delay_master clkdelay_$inserted]
+          set output [odb::dbNet_create $block clknet_delay_$inserted]
+          $output setSigType CLOCK
+          [$buffer findITerm A] connect $feed
+          [$buffer findITerm X] connect $output
+          $input disconnect
+          $input connect $output
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          incr inserted
+        }
+        if {$count > 0} {
+          lappend moved $name
+          incr delayed
         }
       }
     }
   }
-  set free [dict get $branches core_clk]
-  set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
-
-  set moved 0
-  foreach name [dict keys $branches] {
-    set gate [$block findInst $name]
-    if {$gate eq "NULL" || [$gate findITerm GCLK] eq "NULL"} {
-      continue
-    }
-    set times [dict get $branches $name]
-    set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
-    set clock_pin [$gate findITerm CLK]
-    set wanted [expr {[arrival [sta::find_pin $name/CLK]] - $late}]
-    if {$late < $::env(CTS_GATE_TOLERANCE)} {
-      continue
-    }
-    set best ""
-    set best_error 1e9
-    set buffer [driver [$clock_pin getNet]]
-    while {$buffer ne "" && [is_buffer $buffer]} {
-      set error [expr {abs([arrival [sta::find_pin [$buffer getName]/X]] - $wanted)}]
-      if {$error < $best_error} {
-        set best $buffer
-        set best_error $error
-      }
-      set buffer [driver [[$buffer findITerm A] getNet]]
-    }
-    if {$best ne "" && $best ne [driver [$clock_pin getNet]]} {
-      $clock_pin disconnect
-      $clock_pin connect [[$best findITerm X] getNet]
-      incr moved
-      puts [format "Clock gate %-62s %5.2f ns late, moved to %s" $name $late [$best getName]]
-    }
-  }
-  puts "Clock gates moved up their branch in pass $pass: $moved"
+  puts "Balance pass $pass: $raised leaves moved up, $delayed delayed"
+  detailed_placement
   estimate_parasitics -placement
 }
+report_spread "balanced" [leaf_drivers]
+global_connect
 
 detailed_placement
 read_constraints
@@ -275,12 +444,11 @@ report_worst_slack -min
 report_tns -max
 
 # ------------------------------------------------------------------------------
-# Setup and hold
+# Setup
 # ------------------------------------------------------------------------------
 
+# Hold is repaired in a stage of its own with the fast corner alone.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) \
-  -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
   -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
 
 # ------------------------------------------------------------------------------

@@ -9,8 +9,7 @@ open_stage detail_route
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
-# The kit's density rules, drawn as fill shapes in the database
-density_fill -rules $::env(FILL_RULES)
+# Metal fill is left to the chip, whose fill sees the neighbours' density.
 global_connect
 
 write_def $::env(BUILD_DIR)/final.def

@@ -9,12 +9,18 @@ set_thread_count $::env(THREADS)
 # Timing views
 # ------------------------------------------------------------------------------
 
-# The SRAM has a typical view only, read into both corners.
-define_corners slow fast
-read_liberty -corner slow $::env(SLOW_LIB)
-read_liberty -corner slow $::env(MACRO_LIB)
-read_liberty -corner fast $::env(FAST_LIB)
-read_liberty -corner fast $::env(MACRO_LIB)
+# The SRAM has a typical view only, read into every corner. A stage that
+# repairs hold sets session_corners to the fast corner alone, because with
+# both loaded cfg_clk takes the slow latency up to its divider at the fast
+# corner too and shows hold misses that do not exist.
+if {![info exists session_corners]} {
+  set session_corners {slow fast}
+}
+define_corners {*}$session_corners
+foreach corner $session_corners {
+  read_liberty -corner $corner [expr {$corner eq "slow" ? $::env(SLOW_LIB) : $::env(FAST_LIB)}]
+  read_liberty -corner $corner $::env(MACRO_LIB)
+}
 
 # ------------------------------------------------------------------------------
 # Stage databases

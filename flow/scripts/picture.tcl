@@ -1,9 +1,10 @@
 # ==============================================================================
 # picture.tcl
-# Small picture of the placed layout
+# Small picture of the placed or routed layout
 # ==============================================================================
 
 read_db $::env(PLACED_DB)
+set show_routing [expr {[info exists ::env(SHOW_ROUTING)] && $::env(SHOW_ROUTING)}]
 
 # The picture is drawn by a GUI session opened from this batch session.
 set view {
@@ -16,7 +17,7 @@ set view {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible $::show_routing
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true

@@ -1,0 +1,37 @@
+# ==============================================================================
+# views_timing.tcl
+# Liberty timing model at one corner
+# ==============================================================================
+
+set_thread_count $::env(THREADS)
+
+# ------------------------------------------------------------------------------
+# One corner
+# ------------------------------------------------------------------------------
+
+# With both corners loaded the model took the slow corner's clock-to-output
+# delays at the fast corner too, so each corner is written from a session
+# of its own. The SRAM has a typical view only.
+define_corners $::env(VIEW_CORNER)
+read_liberty $::env(CORNER_LIB)
+read_liberty $::env(MACRO_LIB)
+read_db [file join $::env(BUILD_DIR) final.odb]
+read_spef $::env(SPEF_FILE)
+
+# ------------------------------------------------------------------------------
+# Functional mode
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(REPORT_SDC)
+set_propagated_clock [all_clocks]
+
+report_worst_slack -max
+report_worst_slack -min
+
+# ------------------------------------------------------------------------------
+# Model
+# ------------------------------------------------------------------------------
+
+write_timing_model -library_name [file rootname [file tail $::env(VIEW_FILE)]] \
+  -cell_name $::env(DESIGN) $::env(VIEW_FILE)

@@ -1,0 +1,78 @@
+# ==============================================================================
+# views.mk
+# Hand-off views of the routed block
+# ==============================================================================
+
+VIEWS_DIR   = $(BUILD_DIR)/views
+VIEWS_LOGS  = $(BUILD_DIR)/logs
+FINAL_DB    = $(BUILD_DIR)/final.odb
+
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Corner names as the kit spells them (ss_100C_1v60, ff_n40C_1v95)
+SLOW_CORNER = $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(SLOW_LIB)))
+FAST_CORNER = $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(FAST_LIB)))
+
+ABSTRACT_VIEW = $(VIEWS_DIR)/$(DESIGN).lef
+NETLIST_VIEW  = $(VIEWS_DIR)/$(DESIGN).v
+SPEF_VIEW     = $(VIEWS_DIR)/$(DESIGN).spef
+SDC_VIEW      = $(VIEWS_DIR)/$(DESIGN).sdc
+TIMING_VIEWS  = $(VIEWS_DIR)/$(DESIGN)__$(SLOW_CORNER).lib \
+                $(VIEWS_DIR)/$(DESIGN)__$(FAST_CORNER).lib
+
+.PHONY: views
+views: $(ABSTRACT_VIEW) $(NETLIST_VIEW) $(SPEF_VIEW) $(SDC_VIEW) $(TIMING_VIEWS)
+
+# ------------------------------------------------------------------------------
+# Sessions
+# ------------------------------------------------------------------------------
+
+# Arguments are the script, the log name and any settings for the session.
+# An exit status, an [ERROR] line in the log or a missing or empty output
+# fails the step and deletes the output, so that no later run takes a broken
+# view as up to date.
+define view_session
+@mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
+@rm -f $@
+@start=$$(date +%s); \
+  VIEW_FILE=$@ $(3) $(OPENROAD) -no_init -no_splash -exit flow/scripts/$(1).tcl 2>&1 \
+    | tee $(VIEWS_LOGS)/$(2).log; \
+  status=$${PIPESTATUS[0]}; \
+  echo "$(2): $$(( $$(date +%s) - start )) s"; \
+  if [ $$status -ne 0 ] || grep -q '^\[ERROR' $(VIEWS_LOGS)/$(2).log || [ ! -s $@ ]; then \
+    echo "$(2): failed, see $(VIEWS_LOGS)/$(2).log" >&2; rm -f $@; exit 1; \
+  fi
+endef
+
+VIEW_SCRIPTS     = flow/scripts/open.tcl flow/views.mk
+VIEW_CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
+
+# ------------------------------------------------------------------------------
+# Physical views
+# ------------------------------------------------------------------------------
+
+$(ABSTRACT_VIEW): $(FINAL_DB) flow/scripts/views_abstract.tcl $(VIEW_SCRIPTS)
+	$(call view_session,views_abstract,views_abstract)
+
+# ------------------------------------------------------------------------------
+# Netlist and parasitics
+# ------------------------------------------------------------------------------
+
+$(NETLIST_VIEW): $(FINAL_DB) flow/scripts/views_netlist.tcl $(VIEW_SCRIPTS)
+	$(call view_session,views_netlist,views_netlist)
+
+$(SPEF_VIEW): $(FINAL_DB) flow/scripts/views_spef.tcl $(VIEW_SCRIPTS)
+	$(call view_session,views_spef,views_spef)
+
+# ------------------------------------------------------------------------------
+# Timing views
+# ------------------------------------------------------------------------------
+
+$(SDC_VIEW): $(FINAL_DB) $(SPEF_VIEW) flow/scripts/views_sdc.tcl $(VIEW_SCRIPTS) $(VIEW_CONSTRAINTS)
+	$(call view_session,views_sdc,views_sdc,SPEF_FILE=$(SPEF_VIEW))
+
+TIMING_SETTINGS = SPEF_FILE=$(SPEF_VIEW) VIEW_CORNER=$* CORNER_LIB=$(LIBERTY_DIR)/sky130_fd_sc_hd__$*.lib
+
+$(VIEWS_DIR)/$(DESIGN)__%.lib: $(FINAL_DB) $(SPEF_VIEW) $(LIBERTY_DIR)/sky130_fd_sc_hd__%.lib \
+                               flow/scripts/views_timing.tcl $(VIEW_SCRIPTS) $(VIEW_CONSTRAINTS)
+	$(call view_session,views_timing,views_timing_$*,$(TIMING_SETTINGS))

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh
+# Rebuild to GDS, then sign-off and own checks
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-8}"
+build="build/nakusp_tfm"
+final="$build/final.odb"
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+    record=(--record)
+fi
+passed=0
+failed=0
+failures=()
+begin=$SECONDS
+
+step() {
+    local name="$1"
+    shift
+    echo "==== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "==== $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "==== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# Layout and views
+step layout   make final THREADS="$THREADS"
+step views    make views THREADS="$THREADS"
+step picture  make routed-picture THREADS="$THREADS"
+
+# Sign-off command, every group and both modes
+step signoff  signoff run signoff/nakusp_tfm.toml "${record[@]}"
+
+# Own checks on the routed database and its netlist
+step floorplan make check-floorplan PLACED_DB="$final" THREADS="$THREADS"
+step clocks   make clock-report CLOCK_STAGE=final THREADS="$THREADS"
+step scan-sim env PLACED_DB="$final" scripts/scan_shift_sim.sh
+step reset-x  env PLACED_DB="$final" scripts/reset_xsim.sh
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "make signoff: $passed passed, $failed failed in $(((SECONDS - begin) / 60)) min"
+test "$failed" -eq 0
