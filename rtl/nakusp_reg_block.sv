@@ -8,6 +8,7 @@ module nakusp_reg_block #(
 ) (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
+  input  logic        cfg_rst_core_n,
   input  logic        core_rst_n,
 
   // AXI4-Lite slave, address bits 1:0 ignored
@@ -160,8 +161,11 @@ module nakusp_reg_block #(
   assign write_launch = aw_held & w_held & ~ar_held & response_free & (~write_table | tbl_idle);
   assign table_launch = (read_launch & read_table) | (write_launch & write_table);
 
-  // A table access meeting a core reset ends at once with SLVERR
-  assign table_issue = table_launch & core_rst_n;
+  // A table access meeting a core reset ends at once with SLVERR. No request
+  // starts during a configuration reset either. Its copy synchronized on
+  // core_clk is known while cfg_clk is still stopped at power-up, so the
+  // handshake never starts from the unknown state of the held flags.
+  assign table_issue = table_launch & core_rst_n & cfg_rst_core_n;
   assign table_done  = table_wait & (tbl_ack | ~core_rst_n);
 
   assign read_respond  = (read_launch & ~(read_table & core_rst_n)) | (table_done & ~tbl_write);

@@ -66,6 +66,7 @@ module nakusp_tfm #(
   logic core_reset_n;
   logic acq_reset_n;
   logic cfg_reset_n;
+  logic cfg_reset_in_core_n;
   logic core_reset_in_acq_n;
   logic acq_reset_in_core_n;
 
@@ -97,6 +98,13 @@ module nakusp_tfm #(
     .rst_pin_n (cfg_rst_n),
     .test_mode (test_mode),
     .rst_n     (cfg_reset_n)
+  );
+
+  nakusp_reset_sync u_reset_cfg_in_core (
+    .clk       (core_clk),
+    .rst_pin_n (cfg_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (cfg_reset_in_core_n)
   );
 
   nakusp_reset_sync u_reset_core_in_acq (
@@ -258,6 +266,7 @@ module nakusp_tfm #(
   ) u_reg_block (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_reset_n),
+    .cfg_rst_core_n (cfg_reset_in_core_n),
     .core_rst_n     (core_reset_n),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
