@@ -204,7 +204,12 @@ handshake take the synchronized core reset asynchronously. ``cfg_clk`` does
 not run until the divider's phase is set at the core reset's release, so a
 synchronous reset would leave them unknown after power-up. Their release is
 timed as a recovery check, because ``cfg_clk`` is a gated copy of
-``core_clk``.
+``core_clk``. At power-up ``cfg_clk`` starts only at the core reset's
+release, and the held AXI4-Lite flags stay unknown until the configuration
+reset has passed its own synchronizer two edges later. A copy of the
+configuration reset synchronized on ``core_clk``, which is known before
+``cfg_clk`` starts, therefore holds back every table request, so the table
+handshake never starts from that unknown state.
 
 The acquisition FIFO empties in two steps. On either reset each half first
 stops, lowering ``s_acq_tready`` or popping nothing, and clears its own
@@ -342,3 +347,32 @@ straps carry the lower block's current 2.5 mm down from the trunks; at
 analysis read 2.9% of drop, and the estimate is now 2.1% (run P03). The
 3% limit is the block's own; the chip-level grid above it is outside this
 block.
+
+6 RTL freeze
+============
+
+The RTL is frozen at commit ``d55b5271a40363140b57f5c8b295a373e8b04c20``,
+with the outline below. From this commit on, every RTL change needs a reason
+from a report, a review or a failing test, and the zone-width revision is
+made as a functional ECO on the routed base database.
+
+.. table::
+
+   ==========================  ==========================================
+   Item                        Value
+   ==========================  ==========================================
+   Bounding box                3833.64 x 2556.80 um (3:2)
+   Notch, lower right          1916.82 x 1278.40 um
+   Die area                    7,351,388 um2
+   Core                        L-shaped, 10 um inside the die, 7,216,659 um2
+   Pixel lanes                 16
+   ==========================  ==========================================
+
+The last changes before the freeze came from the four-state reset
+simulation of the placed netlist, which left ``s_acq_tready``, the AXI4-Lite
+ready signals and the image stream's marks unknown after a reset from
+power-up. The FIFO's read-side stop count became a shift register, the
+engine's registers in the ``cfg_clk`` domain took the core reset
+asynchronously, ``m_img_tuser`` and ``m_img_tlast`` got a reset, and no
+table request starts while a configuration reset is seen on ``core_clk``.
+The beat trace of the base RTL was matched after these changes.

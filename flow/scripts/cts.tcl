@@ -338,10 +338,10 @@ proc report_spread {title groups} {
 }
 
 # A late leaf moves up its own branch to the buffer whose output arrives
-# that much earlier. An early leaf gets delay buffers in front of it. A leaf
-# below one that moved in the same pass waits for the next, since its own
-# registers moved with it. The target is the mean arrival of the registers
-# on free branches. Leaf buffers raised as well as gates loaded the
+# that much earlier. From the second pass on, an early leaf gets delay
+# buffers in front of it. A leaf below one that moved in the same pass waits
+# for the next, since its own registers moved with it. The target is the mean arrival of the registers
+# on free branches, and for cfg_clk, which has none, that of core_clk. Leaf buffers raised as well as gates loaded the
 # upper buffers so much that the latest register went from 8.2 to 11.9 ns,
 # so by default only the gates move.
 set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
@@ -352,6 +352,7 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
   set moved {}
   set raised 0
   set delayed 0
+  set targets [dict create]
   dict for {clock leaves} $groups {
     set times {}
     dict for {leaf values} $leaves {
@@ -359,10 +360,12 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
         lappend times {*}$values
       }
     }
-    if {[llength $times] == 0} {
-      continue
+    if {[llength $times] > 0} {
+      dict set targets $clock [mean $times]
     }
-    set target [mean $times]
+  }
+  dict for {clock leaves} $groups {
+    set target [dict get $targets [expr {[dict exists $targets $clock] ? $clock : "core_clk"}]]
     dict for {name values} $leaves {
       set leaf [$block findInst $name]
       set error [expr {[mean $values] - $target}]
@@ -404,7 +407,7 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
           lappend moved $name
           incr raised
         }
-      } else {
+      } elseif {$pass > 1} {
         set count [expr {min($::env(CTS_DELAY_LIMIT), int(round(-$error / $::env(CTS_DELAY_STEP))))}]
         lassign [$leaf getLocation] x y
         for {set k 0} {$k < $count} {incr k} {

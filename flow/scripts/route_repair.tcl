@@ -1,0 +1,107 @@
+# ==============================================================================
+# route_repair.tcl
+# Setup, slew and hold repair on the routed database
+# ==============================================================================
+
+# Sourced by route_setup.tcl and route_hold.tcl, which set repair_corner,
+# repair_input and repair_output. One corner a session: setup and slews at
+# the slow corner, then hold at the fast corner.
+set session_corners [list $repair_corner]
+source [file join [file dirname [info script]] open.tcl]
+open_stage $repair_input
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts "== Before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+puts "Slew violations         [sta::max_slew_violation_count]"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Every cell's place and master before the edits, to find what they touch
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+if {$repair_corner eq "fast"} {
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+    -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+} else {
+  repair_design
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) \
+    -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+}
+
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::env(TIE_CELL_PADDING) \
+  -right $::env(TIE_CELL_PADDING)
+detailed_placement
+
+# Nets on a new, moved or resized cell lose their wires and are routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Nets routed again: [dict size $touched]"
+global_route -end_incremental
+
+detailed_route \
+  -output_drc $::env(BUILD_DIR)/reports/${repair_output}_drc.rpt \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -verbose 1
+if {[check_antennas -report_file $::env(BUILD_DIR)/reports/${repair_output}_antennas.rpt]} {
+  repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_route \
+    -output_drc $::env(BUILD_DIR)/reports/${repair_output}_drc.rpt \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -verbose 1
+}
+if {![design_is_routed]} {
+  error "nets left unrouted"
+}
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts "== After repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+puts "Slew violations         [sta::max_slew_violation_count]"
+report_design_area
+
+save_stage $repair_output
