@@ -60,7 +60,9 @@ $(eval $(call stage,cts,$(BUILD_DIR)/detail_place.stamp $(CONSTRAINTS),$(CTS_SET
 $(eval $(call stage,hold,$(BUILD_DIR)/cts.stamp $(CONSTRAINTS),$(HOLD_SETTINGS)))
 $(eval $(call stage,global_route,$(BUILD_DIR)/hold.stamp $(CONSTRAINTS),$(GLOBAL_ROUTE_SETTINGS)))
 $(eval $(call stage,detail_route,$(BUILD_DIR)/global_route.stamp $(CONSTRAINTS),$(DETAIL_ROUTE_SETTINGS)))
-$(eval $(call stage,final,$(BUILD_DIR)/detail_route.stamp flow/scripts/stream.sh,$(FINAL_SETTINGS)))
+$(eval $(call stage,route_setup,$(BUILD_DIR)/detail_route.stamp flow/scripts/route_repair.tcl $(CONSTRAINTS),$(ROUTE_REPAIR_SETTINGS)))
+$(eval $(call stage,route_hold,$(BUILD_DIR)/route_setup.stamp flow/scripts/route_repair.tcl $(CONSTRAINTS),$(ROUTE_REPAIR_SETTINGS)))
+$(eval $(call stage,final,$(BUILD_DIR)/route_hold.stamp flow/scripts/stream.sh,$(FINAL_SETTINGS)))
 
 # Stages run in order through the stamps, never through database dates.
 $(BUILD_DIR)/macros.stamp:       | $(BUILD_DIR)/floorplan.odb
@@ -76,7 +78,9 @@ $(BUILD_DIR)/cts.stamp:          | $(BUILD_DIR)/detail_place.odb
 $(BUILD_DIR)/hold.stamp:         | $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/global_route.stamp: | $(BUILD_DIR)/hold.odb
 $(BUILD_DIR)/detail_route.stamp: | $(BUILD_DIR)/global_route.odb
-$(BUILD_DIR)/final.stamp:        | $(BUILD_DIR)/detail_route.odb
+$(BUILD_DIR)/route_setup.stamp:  | $(BUILD_DIR)/detail_route.odb
+$(BUILD_DIR)/route_hold.stamp:   | $(BUILD_DIR)/route_setup.odb
+$(BUILD_DIR)/final.stamp:        | $(BUILD_DIR)/route_hold.odb
 
 PLACED_DB ?= $(BUILD_DIR)/detail_place.odb
 CLOCK_STAGE ?= cts

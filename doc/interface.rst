@@ -112,6 +112,8 @@ columns 0 to 31 within a row. Each beat carries one pixel.
 
 ``m_img_tvalid`` stays high once raised until the beat is taken, and the beat
 does not change meanwhile. A core reset is the only exception (section 6).
+``m_img_tuser`` and ``m_img_tlast`` are low from at most 3 ``core_clk`` edges
+after ``core_rst_n`` falls until the first beat after its release.
 
 3 Image computation
 ===================

@@ -172,12 +172,12 @@ export CTS_BUFFERS           = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf
 export CTS_CLUSTER_SIZE      = 30
 export CTS_CLUSTER_DIAMETER  = 100
 export CTS_TRUNK_STEP        = 450
-export CTS_BALANCE_PASSES    = 1
+export CTS_BALANCE_PASSES    = 2
 export CTS_BALANCE_TOLERANCE = 0.15
 export CTS_RAISE_BUFFERS     = 0
 export CTS_DELAY_BUFFER      = sky130_fd_sc_hd__clkbuf_2
 export CTS_DELAY_STEP        = 0.3
-export CTS_DELAY_LIMIT       = 0
+export CTS_DELAY_LIMIT       = 2
 
 CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
                CTS_TRUNK_STEP CTS_BALANCE_PASSES CTS_BALANCE_TOLERANCE CTS_RAISE_BUFFERS CTS_DELAY_BUFFER \
@@ -200,7 +200,10 @@ HOLD_SETTINGS = HOLD_MARGIN MAX_BUFFER_PERCENT PLACE_PADDING TIE_CELL_PADDING
 
 # Capacity kept back on met1 to met4, in that order. With 0.6, 0.45, 0.2 and
 # 0.15 the routes overflowed by 1,408 at the pins of the sign-bank cluster.
-export ROUTE_ADJUSTMENTS  = 0.45 0.35 0.1 0.1
+# With 0.45 and 0.35 on met1 and met2, the placement of the frozen RTL with
+# its clock trunks and hold buffers overflowed by 857 at the edges of the
+# upper sign banks and in the centre arm between them.
+export ROUTE_ADJUSTMENTS  = 0.3 0.25 0.1 0.1
 export DIODE_CELL         = sky130_fd_sc_hd__diode_2
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN     = 30
@@ -217,6 +220,18 @@ export ROUTE_REPORT_STEP = 5
 
 DETAIL_ROUTE_SETTINGS = ROUTE_ITERATIONS ROUTE_REPORT_STEP DIODE_CELL ANTENNA_ITERATIONS \
                         ANTENNA_MARGIN
+
+# ------------------------------------------------------------------------------
+# Repair on the routed database
+# ------------------------------------------------------------------------------
+
+export RCX_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
+export ROUTE_SETUP_MARGIN = 0.05
+export ROUTE_HOLD_MARGIN  = 0.05
+
+ROUTE_REPAIR_SETTINGS = RCX_RULES ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN MAX_BUFFER_PERCENT \
+                        PLACE_PADDING TIE_CELL_PADDING ROUTE_ITERATIONS DIODE_CELL \
+                        ANTENNA_ITERATIONS ANTENNA_MARGIN
 
 # ------------------------------------------------------------------------------
 # Fill and stream

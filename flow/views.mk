@@ -7,8 +7,6 @@ VIEWS_DIR   = $(BUILD_DIR)/views
 VIEWS_LOGS  = $(BUILD_DIR)/logs
 FINAL_DB    = $(BUILD_DIR)/final.odb
 
-export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-
 # Corner names as the kit spells them (ss_100C_1v60, ff_n40C_1v95)
 SLOW_CORNER = $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(SLOW_LIB)))
 FAST_CORNER = $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(FAST_LIB)))

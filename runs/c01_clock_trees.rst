@@ -37,6 +37,8 @@ up its own branch.
    same, clusters of 16 within 60 um           5.435    6.534    7.215    1.78
    leaf buffers raised too, delays of up to 4  6.631    8.618    11.571   4.94
    gates raised, early leaves delayed (2)      5.913    6.749    8.090    2.18
+   gates and the divider's gate raised         5.219    6.293    7.189    1.97
+   same, then early leaves delayed             5.564    6.361    7.167    1.60
    ==========================================  =======  =======  =======  =======
 
 Raising leaf buffers as well as gates loaded the upper buffers, so that every
@@ -44,13 +46,17 @@ branch below them slowed. Delay buffers in front of early leaves raised the
 minimum but, placed in the same pass as the gate moves, held back most gates
 (a leaf under a moved buffer waits a pass), and the spread grew. The stage
 therefore raises gates only, against the mean of the registers on free
-branches, and inserts no delay buffers (``CTS_DELAY_LIMIT`` = 0). With the
-free mean as target ``cfg_clk`` came out 2.2 ns after ``core_clk`` (8.35 ns
-against 6.14 ns), because its divider gate had no free registers of its own;
-the divider's gate is now balanced against the ``core_clk`` target, which
-put ``cfg_clk`` at 6.3 ns in the variant runs.
+branches. With that target ``cfg_clk`` came out 2.2 ns after ``core_clk``
+(8.35 ns against 6.14 ns), because its divider gate had no free registers of
+its own, so the divider's gate is balanced against the ``core_clk`` target.
+That put ``cfg_clk`` at 6.30 ns against a ``core_clk`` mean of 6.29 ns, but
+loaded the upper buffers too, and the ``core_clk`` spread grew from 1.65 to
+1.97 ns. Delay buffers inserted in a second pass, once the gates had moved,
+narrowed it to 1.60 ns and improved the slack after setup repair from
+-0.76 to -0.56 ns (TNS -39.7 to -35.7 ns). Two passes with up to two delay
+buffers a leaf are the committed setting (last row).
 
 Still open: 17 of the tool's branch buffers drive one to three registers
 directly and arrive 0.5 to 0.7 ns before the free leaves, and the free leaves
-themselves spread over 0.7 ns. The 1.65 ns that remains is far more than the
+themselves spread over 0.7 ns. The 1.60 ns that remains is far more than the
 sign-off bar on port registers (0.3 ns, or 0.5 ns next to a macro).

@@ -44,6 +44,7 @@ module nakusp_img_checker (
   logic [33:0] previous_beat  = '0;
   bit          previous_reset = 1;
   int          since_fall     = 0;
+  bit          marks_low      = 0;
 
   initial m_img_tready = 1'b1;
 
@@ -67,6 +68,17 @@ module nakusp_img_checker (
     since_fall = core_rst_n ? 0 : since_fall + 1;
     if (!core_rst_n && since_fall >= 4 && cb.m_img_tvalid)
       error($sformatf("m_img_tvalid high %0d core_clk edges into a core reset", since_fall));
+
+    // Marks held low from a core reset to the first beat after it
+    if (since_fall == 4)
+      marks_low = 1;
+    else if (cb.m_img_tvalid)
+      marks_low = 0;
+    if (marks_low && (cb.m_img_tuser !== 1'b0 || cb.m_img_tlast !== 1'b0)) begin
+      error($sformatf("m_img_tuser %b and m_img_tlast %b after a core reset, before the first beat",
+                      cb.m_img_tuser, cb.m_img_tlast));
+      marks_low = 0;
+    end
 
     // AXI4-Stream rules, which a core reset suspends
     if (core_rst_n && !previous_reset && previous_valid && !previous_take) begin
