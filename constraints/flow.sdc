@@ -28,11 +28,13 @@ source $constraints_folder/ports_img.tcl
 source $constraints_folder/ports_axil.tcl
 source $constraints_folder/ports_test.tcl
 
-# scan_en changes only with the 40 ns test clocks, so its setup is checked
-# over three periods of the capturing clock. Its hold stays on the launch
-# edge, also into cfg_clk and acq_clk.
-set_multicycle_path -setup 3 -end -from [get_ports scan_en]
-set_multicycle_path -hold 2 -end -from [get_ports scan_en]
+# scan_en and test_mode change only with the 40 ns test clocks, so their
+# setup is checked over three periods of the capturing clock. Their hold
+# stays on the launch edge, also into cfg_clk and acq_clk. For test_mode
+# this covers its path through the reset bypass into every register's reset
+# pin, which missed recovery by 4.7 ns at 12.5 ns.
+set_multicycle_path -setup 3 -end -from [get_ports {scan_en test_mode}]
+set_multicycle_path -hold 2 -end -from [get_ports {scan_en test_mode}]
 
 # ============================================================================
 # Resets and crossings

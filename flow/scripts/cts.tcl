@@ -37,18 +37,31 @@ delete_generated_clock [get_clocks s_axil_aclk]
 # Trunks
 # ------------------------------------------------------------------------------
 
-# Each clock pin on the top edge feeds a chain of buffers that runs down and
-# then across to the centre of its sinks: for core_clk the elbow cluster, for
-# acq_clk the FIFO's write side at the notch corner. Left to the tree
-# builder, the 2 mm wire from the pin was driven by the port alone, with a
-# 2.3 ns slew and 2.8 ns before the first buffer.
+# Each clock pin on the top edge feeds a chain of buffers that runs along
+# the top edge, down a column clear of every macro, and across to the centre
+# of its sinks: for core_clk the elbow cluster, for acq_clk the FIFO's write
+# side at the notch corner. Left to the tree builder, the 2 mm wire from the
+# pin was driven by the port alone, with a 2.3 ns slew and 2.8 ns before the
+# first buffer. A straight leg over the upper sign banks was routed around
+# them, and one 450 um segment then carried 0.38 pF.
+proc crosses {x1 y1 x2 y2 boxes} {
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {max($x1, $x2) > $bx1 && min($x1, $x2) < $bx2 && max($y1, $y2) > $by1 && min($y1, $y2) < $by2} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc build_trunk {port_name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
   set net [$bterm getNet]
   lassign [box_microns [[lindex [$bterm getBPins] 0] getBBox]] bx1 by1 bx2 by2
   set pin_x [expr {($bx1 + $bx2) / 2.0}]
-  set pin_y [expr {($by1 + $by2) / 2.0}]
+  set shape [outline]
+  set top_y [expr {[dict get $shape core_top] - 5.0}]
 
   set sinks [$net getITerms]
   set sum_x 0.0
@@ -61,21 +74,50 @@ proc build_trunk {port_name} {
   set centre_x [expr {$sum_x / [llength $sinks]}]
   set centre_y [expr {$sum_y / [llength $sinks]}]
 
-  set down   [expr {$pin_y - $centre_y}]
-  set across [expr {$centre_x - $pin_x}]
-  set length [expr {abs($down) + abs($across)}]
+  # The shortest column whose legs clear every macro and its halo
+  set halo [expr {$::env(MACRO_HALO) + $::env(PORT_GAP)}]
+  set boxes {}
+  foreach macro [macros] {
+    lassign [box_microns [$macro getBBox]] x1 y1 x2 y2
+    lappend boxes [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+  }
+  set column ""
+  set best 1e9
+  for {set x [dict get $shape core_left]} {$x < [dict get $shape core_right]} {set x [expr {$x + 5.0}]} {
+    set cost [expr {abs($x - $pin_x) + abs($x - $centre_x)}]
+    if {$cost < $best && ![crosses $x $top_y $x $centre_y $boxes] &&
+        ![crosses $x $centre_y $centre_x $centre_y $boxes]} {
+      set column $x
+      set best $cost
+    }
+  }
+  if {$column eq ""} {
+    error "no column for the $port_name trunk clears the macros"
+  }
+
+  set corners [list [list $pin_x $top_y] [list $column $top_y] [list $column $centre_y] \
+                    [list $centre_x $centre_y]]
+  set length 0.0
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
   set count  [expr {max(1, int(ceil($length / $::env(CTS_TRUNK_STEP))))}]
   set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
 
   set feed $net
   for {set k 1} {$k <= $count} {incr k} {
     set distance [expr {$length * $k / $count}]
-    if {$distance <= abs($down)} {
-      set x $pin_x
-      set y [expr {$pin_y - $distance * ($down < 0 ? -1 : 1)}]
-    } else {
-      set x [expr {$pin_x + ($distance - abs($down)) * ($across < 0 ? -1 : 1)}]
-      set y $centre_y
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+      lassign $from fx fy
+      lassign $to tx ty
+      set leg [expr {abs($tx - $fx) + abs($ty - $fy)}]
+      if {$distance <= $leg + 1e-6} {
+        set fraction [expr {$leg > 0 ? $distance / $leg : 0.0}]
+        set x [expr {$fx + ($tx - $fx) * $fraction}]
+        set y [expr {$fy + ($ty - $fy) * $fraction}]
+        break
+      }
+      set distance [expr {$distance - $leg}]
     }
     set buffer [odb::dbInst_create $block $master clktrunk_${port_name}_$k]
     set output [odb::dbNet_create $block clknet_trunk_${port_name}_$k]
@@ -90,8 +132,8 @@ proc build_trunk {port_name} {
     $iterm disconnect
     $iterm connect $feed
   }
-  puts [format "Trunk %-8s %d buffers from (%.0f, %.0f) to (%.0f, %.0f) for %d sinks" \
-    $port_name $count $pin_x $pin_y $centre_x $centre_y [llength $sinks]]
+  puts [format "Trunk %-8s %d buffers from (%.0f, %.0f) down x = %.0f to (%.0f, %.0f) for %d sinks" \
+    $port_name $count $pin_x $top_y $column $centre_x $centre_y [llength $sinks]]
   return [$feed getName]
 }
 
@@ -128,7 +170,13 @@ clock_tree_synthesis \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -no_insertion_delay \
+  -obstruction_aware \
   -apply_ndr none
+
+# Branches that the router must take around the macros carried up to 0.7 pF
+# at global route, with 1 ns slews, so every clock wire longer than the limit
+# is buffered.
+repair_clock_nets -max_wire_length $::env(CTS_WIRE_LIMIT)
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -393,9 +441,12 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
         set best ""
         set best_error $error
         set buffer [driver [$input getNet]]
+        lassign [box_microns [$leaf getBBox]] lx1 ly1 lx2 ly2
         while {$buffer ne "" && [is_buffer $buffer]} {
           set miss [expr {abs([arrival [sta::find_pin [$buffer getName]/A]] - $wanted)}]
-          if {$miss < $best_error} {
+          lassign [box_microns [$buffer getBBox]] ux1 uy1 ux2 uy2
+          set reach [expr {abs($ux1 - $lx1) + abs($uy1 - $ly1)}]
+          if {$miss < $best_error && $reach <= $::env(CTS_RAISE_REACH)} {
             set best $buffer
             set best_error $miss
           }

@@ -55,17 +55,9 @@ global_route -verbose -congestion_report_file $::env(BUILD_DIR)/reports/congesti
 # Antennas
 # ------------------------------------------------------------------------------
 
-repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
-  -ratio_margin $::env(ANTENNA_MARGIN)
-check_placement -verbose
-
-# The jumpers and the second route left about 1,700 slews over the limit in
-# the trial run, so the slews are repaired once more on the final routes and
-# the few nets it touches are routed and protected again.
-estimate_parasitics -global_routing
-repair_design
-detailed_placement
-global_route -verbose -congestion_report_file $::env(BUILD_DIR)/reports/congestion_final.rpt
+# The slews that the jumpers and the second route leave are repaired on the
+# routed database (route_setup.tcl). Repaired here, after the diodes went
+# in, the parasitics were left inconsistent (EST-0104).
 repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
   -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose
