@@ -17,8 +17,10 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(BUILD_DIR) $repair_input.spef]
+exec env EXTRACT_STAGE=$repair_input EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit \
+  [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+read_spef $spef
 puts "== Before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -95,7 +97,8 @@ if {![design_is_routed]} {
 # Report
 # ------------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The untouched nets keep their extracted parasitics. Sign-off extracts the
+# whole block again.
 puts "== After repair"
 report_worst_slack -max
 report_worst_slack -min
