@@ -72,10 +72,14 @@ proc core_area {shape} {
               - ($core_right - $core_notch_x) * ($core_notch_y - $core_bottom)}]
 }
 
+# Filler cells count as free area, as the specification's utilization does.
 proc utilization {block} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   return [expr {100.0 * $area / [core_area [outline $block]]}]

@@ -39,7 +39,7 @@ step views    make views THREADS="$THREADS"
 step picture  make routed-picture THREADS="$THREADS"
 
 # Sign-off command, every group and both modes
-step signoff  signoff run signoff/nakusp_tfm.toml "${record[@]}"
+step signoff  signoff run signoff/nakusp_tfm.toml -j "${SIGNOFF_CORES:-$(nproc)}" "${record[@]}"
 
 # Own checks on the routed database and its netlist
 step floorplan make check-floorplan PLACED_DB="$final" THREADS="$THREADS"
