@@ -4,8 +4,8 @@
 # ==============================================================================
 
 # Sourced by route_setup.tcl and route_hold.tcl, which set repair_corner,
-# repair_input and repair_output. One corner a session: setup and slews at
-# the slow corner, then hold at the fast corner.
+# repair_input and repair_output. One corner a session: setup, slews and hold
+# at the slow corner, then hold at the fast corner.
 set session_corners [list $repair_corner]
 source [file join [file dirname [info script]] open.tcl]
 open_stage $repair_input
@@ -43,8 +43,12 @@ if {$repair_corner eq "fast"} {
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) \
     -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
 } else {
+  # Hold missed by 1.07 ns at the slow corner as well, on shift paths between
+  # branches of the tree, so it is repaired here too, where setup is seen.
   repair_design
   repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) \
+    -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) \
     -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
 }
 

@@ -1,6 +1,6 @@
 # ==============================================================================
 # route_setup.tcl
-# Setup and slew repair on the routed database
+# Setup, slew and slow-corner hold repair on the routed database
 # ==============================================================================
 
 set repair_corner slow
