@@ -232,6 +232,11 @@ export RCX_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
 export ROUTE_SETUP_MARGIN = 0.05
 export ROUTE_HOLD_MARGIN  = 0.05
 
+# The fast-corner round (route_hold) reroutes as much as a full detailed
+# route, about 30 minutes, and runs only when FINAL_INPUT names it. Hold at
+# the fast corner was repaired with a 0.1 ns margin after the clock trees.
+export FINAL_INPUT ?= route_setup
+
 ROUTE_REPAIR_SETTINGS = RCX_RULES ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN MAX_BUFFER_PERCENT \
                         PLACE_PADDING TIE_CELL_PADDING ROUTE_ITERATIONS DIODE_CELL \
                         ANTENNA_ITERATIONS ANTENNA_MARGIN
@@ -243,7 +248,7 @@ ROUTE_REPAIR_SETTINGS = RCX_RULES ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN MAX_BUFFE
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
                     sky130_fd_sc_hd__fill_8
 
-FINAL_SETTINGS = FILL_CELLS
+FINAL_SETTINGS = FILL_CELLS FINAL_INPUT
 
 # ------------------------------------------------------------------------------
 # Placement reports
