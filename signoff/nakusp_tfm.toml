@@ -6,10 +6,15 @@
 include = "signoff/nakusp_tfm.limits.toml"
 design  = "design.json"
 
+# The routed database and its stream may come from another build folder
+# (signoff run -D layout=build/NAME).
+[vars]
+layout = "build/nakusp_tfm"
+
 [files]
 synth = "build/nakusp_tfm/synth/1_synth.v"
-odb   = "build/nakusp_tfm/final.odb"
-gds   = "build/nakusp_tfm/nakusp_tfm.gds"
+odb   = "$layout/final.odb"
+gds   = "$layout/nakusp_tfm.gds"
 
 # ============================================================================
 # Modes

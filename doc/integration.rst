@@ -1,0 +1,110 @@
+=====================================
+Nakusp-TFM Integration Notes
+=====================================
+
+Nakusp-TFM is delivered as one hard block, ``nakusp_tfm``, for the chip's
+top level in sky130hd. This document gives what the chip team needs to place,
+power, route, time and test it. The ports and their behaviour are in the
+interface document.
+
+1 Views
+=======
+
+``make views`` writes the hand-off views from the final routed database into
+``build/nakusp_tfm/views/``, and ``make final`` writes the GDS beside the
+database. Each view is listed below.
+
+.. table::
+
+   =================================  ==========================================================
+   File                               Contents
+   =================================  ==========================================================
+   ``nakusp_tfm.gds``                 the block's layout with the kit's cell and SRAM layouts,
+                                      filler cells, no metal fill
+   ``views/nakusp_tfm.lef``           abstract: L-shaped outline as two blockage rectangles on
+                                      every layer, signal pins on met2 and met3, supply pins on
+                                      met5
+   ``views/nakusp_tfm.v``             final netlist without supply pins, tap and filler cells
+                                      left out
+   ``views/nakusp_tfm.spef``          parasitics extracted with the kit's OpenRCX rules at the
+                                      nominal process corner
+   ``views/nakusp_tfm.sdc``           functional-mode constraints as read on the routed block
+   ``views/nakusp_tfm__ss_100C_1v60.lib``  timing model at the slow corner
+   ``views/nakusp_tfm__ff_n40C_1v95.lib``  timing model at the fast corner
+   =================================  ==========================================================
+
+The technology LEF has no overlap layer, so the abstract cannot carry the L as
+a polygon. Its size is the bounding box, 3833.64 x 2556.80 um, and its
+blockages leave the notch (x above 1916.82 um and y below 1278.40 um) free on
+every layer. The notch is for the receive front-end, and the ``s_acq_*`` pins
+on its two edges face it.
+
+Each timing model is written in a session with only its corner loaded. The
+models time the ``core_clk`` and ``acq_clk`` ports only. The AXI4-Lite ports
+and ``cfg_rst_n`` are timed against ``cfg_clk`` and ``s_axil_aclk``, which are
+generated inside the block, and the model writer drops every arc of a
+generated clock. At the top these ports are timed from the netlist and the
+SPEF, or against the SDC's budgets, which are the specification's.
+
+2 Floorplan and pins
+====================
+
+The block's outline is fixed at RTL freeze (specification, section 6). The
+pins lie on the edges below, and every pin is on met2 (top and notch
+horizontal edges) or met3 (left and notch vertical edges).
+
+.. table::
+
+   =====================  =================================================
+   Edge                   Pins
+   =====================  =================================================
+   top, left of centre    clocks, resets, AXI4-Lite, ``scan_*``,
+                          ``test_mode``, ``s_axil_aclk``
+   left                   ``m_img_*``
+   notch, both edges      ``s_acq_*``, within 600 um of the notch corner
+   =====================  =================================================
+
+Signals inside the block use met1 to met4. met5 carries only the block's
+supply straps and its two trunks, so the top level can route met5 over the
+block away from the trunks, but no signal layer crosses it.
+
+3 Power
+=======
+
+The supply pins are two met5 trunks, 20 um wide, along the top edge of the
+core: ``VSS`` at the top and ``VDD`` below it. The block's grid is fed only
+there, and every SRAM's ``vccd1`` and ``vssd1`` are on ``VDD`` and ``VSS``.
+The block's static drop, with 6 mW charged to each SRAM, is held within 3%
+per rail from the trunks. The chip grid's own drop down to the trunks comes on
+top of it and must be budgeted at the top level. Power at the typical corner
+over the sustained workload is given by the sign-off run (runs/index.rst).
+
+4 Clocks and resets
+===================
+
+``core_clk`` and ``acq_clk`` enter on the top edge, each into a trunk of
+buffers inside the block (specification, section 2.3). ``s_axil_aclk`` is an
+output, ``core_clk`` divided by two, and clocks the AXI4-Lite master. The
+port budgets count from the mean clock arrival at the block's registers, and
+the AXI4-Lite budgets from ``s_axil_aclk`` at its pin. ``acq_clk`` is
+asynchronous to ``core_clk``. The three resets are asynchronous inputs, each
+synchronized inside the block, and their minimum lengths are in the
+interface document, section 6.
+
+5 Test
+======
+
+Every register is a scan flop in one of eight chains, each of one clock
+domain (specification, section 3). In the shift mode ``test_mode`` and
+``scan_en`` are 1 and every clock runs at 25 MHz, with 5 ns input and output
+budgets on the scan ports. ``test_mode`` takes each reset straight from its
+pin, so the tester controls every reset during shift and capture.
+
+6 Antennas and fill
+===================
+
+Antenna diodes are inserted on the block's own nets, and the SRAM inputs are
+protected as though each had a gate area of 0.06 um2, which the kit's SRAM
+LEF does not state. The block's input pins carry no diode, so a top-level
+net longer than the antenna rule allows must be protected at the top. Metal
+fill is left to the chip, whose fill sees the neighbours' density.
