@@ -200,13 +200,17 @@ that no register of a live domain sees an asynchronous change. The core and
 acquisition resets are also synchronized into each other's domain for the
 acquisition FIFO, and the core reset into the ``cfg_clk`` domain for the
 AXI4-Lite ready signals. ``CTRL``, ``ZONE``, the abort flag and the table
-handshake take the synchronized core reset asynchronously. ``cfg_clk`` does
-not run until the divider's phase is set at the core reset's release, so a
-synchronous reset would leave them unknown after power-up. Their release is
+handshake take the synchronized core reset asynchronously. The divider's
+enable has no reset, so in four-state simulation ``cfg_clk`` is unknown
+until the divider's phase is set at the core reset's release, and a
+synchronous reset would leave them unknown after power-up. In silicon the
+divider runs through the reset at the phase of its power-up state, which
+can move the first AXI4-Lite access by one ``s_axil_aclk`` period, as the
+interface document allows. Their release is
 timed as a recovery check, because ``cfg_clk`` is a gated copy of
-``core_clk``. At power-up ``cfg_clk`` starts only at the core reset's
-release, and the held AXI4-Lite flags stay unknown until the configuration
-reset has passed its own synchronizer two edges later. A copy of the
+``core_clk``. In four-state simulation ``cfg_clk`` starts only at the core
+reset's release, and the held AXI4-Lite flags stay unknown until the
+configuration reset has passed its own synchronizer two edges later. A copy of the
 configuration reset synchronized on ``core_clk``, which is known before
 ``cfg_clk`` starts, therefore holds back every table request, so the table
 handshake never starts from that unknown state.

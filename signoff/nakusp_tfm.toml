@@ -64,7 +64,7 @@ reason = "asynchronous reset pins, each into the two-stage synchronizers of the 
 
 [[crossing]]
 scheme = "other"
-from   = ["core_rst_n", "acq_rst_n", "cfg_rst_n"]
+from   = ["core_rst_n", "acq_rst_n"]
 modes  = ["shift"]
 reason = "test mode takes each reset straight from its pin through the bypass multiplexer, as an input timed against its own domain clock"
 
