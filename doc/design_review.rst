@@ -77,7 +77,9 @@ The findings of the first review are listed below.
      - A strong buffer at each pin, an SDC transition limit, the pins
        listed as macro pins, and a run-time copy of the view without the
        limit for repair.
-     - Planned: electrical check of the first full sign-off run.
+     - Electrical check of sign-off run R01: the SRAM pins are listed as
+       macro pins and held to the SDC's 0.75 ns; the check fails on
+       2,402 other pins over that limit (listed in the pending file).
    * - R8
      - ``refetch`` on clock-gate enables costs 0.7 to 1 ns of enable setup
        at the gate's early clock pin.
@@ -98,8 +100,8 @@ The findings of the first review are listed below.
      - high
      - In test mode each reset comes from its pin after the synchronizer;
        no chain ends on a synchronizer's first stage.
-     - Scan shift simulation of the placed netlist shifts random patterns
-       through all eight chains (``make scan-sim``).
+     - Scan shift simulation of the routed netlist of run R01 shifts
+       random patterns through all eight chains (``make scan-sim``).
    * - R11
      - A zone width of 0 masks every lane and the frame never ends; a width
        changed in mid-frame leaves some lanes short of pairs.

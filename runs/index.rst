@@ -4,10 +4,10 @@ Nakusp-TFM Runs
 
 Each run below decided something, and each has a record of its own in this
 folder. Timing is in functional mode at the slow corner (ss, 1.60 V, 100 C)
-for setup and the fast corner (ff, 1.95 V, -40 C) for hold, with ideal
-clocks, 5% derates and the specification's uncertainty. Overflow is the
-global-route estimate with the unbuilt clock nets left out. The DRC count is
-the router's own; the kit's DRC deck has not run on any stream.
+for setup and the fast corner (ff, 1.95 V, -40 C) for hold, with 5% derates
+and the specification's uncertainty; up to P06 the clocks are ideal.
+Overflow is the global-route figure. The DRC count is the router's own up to
+T01 and the kit's KLayout deck from R01 on.
 
 .. table::
 
@@ -21,6 +21,12 @@ the router's own; the kit's DRC deck has not run on any stream.
    P04    clean rebuild, restructured RTL   placement    +0.12    0.00     +0.06    0         n/a    523,961 um2
    P05    scan chains stitched              placement    +0.12    0.00     +0.06    0         n/a    not recorded
    T01    tree and routing trial, P04 copy  detailed rt  -0.28    -0.55    -0.22    0         0      not recorded
+   P06    placement of the frozen RTL       placement    +0.14    0.00     +0.07    0         n/a    506,626 um2
+   C01    clock trees from the pins         clock tree   see C01  see C01  n/a      n/a       n/a    n/a
+   R01    first full pass and sign-off      sign-off     -1.46    -24.24   -0.30    0         0      586,688 um2
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
-The bench, coverage and mutant checks are recorded in B01.
+The bench, coverage and mutant checks are recorded in B01. From R01 on the
+figures are the sign-off command's, with extracted parasitics, and the hold
+column is the fast corner's; R01 also misses hold by 0.83 ns at the slow
+corner. The main figures of R01 stand in ``signoff.csv``.

@@ -9,34 +9,40 @@ transmit-receive pairs. It is one flat block, `nakusp_tfm`, in sky130hd at
 on an L-shaped outline whose lower-right quarter is left to the receive
 front-end.
 
-<img src="runs/placed.png" width="480" alt="Placed layout of run P04">
+<img src="runs/routed.png" width="480" alt="Routed layout of run R01">
 
-The block is placed but **not signed off**: the clock trees, routing, GDS and
-the whole sign-off run are still open (see Status).
+The block is routed to GDS but **not signed off**. The first whole sign-off
+run (R01) fails, and every miss stands in `signoff/pending` with its figure.
+The RTL is frozen at commit `d55b527` with a die of 3833.64 x 2556.80 um
+(7,351,388 um2 over the L).
 
 ## Targets and results
 
-The figures come from the runs named in the last column, on commit `79d28d0`
-of the RTL (records in `runs/`). Placement timing uses ideal clocks.
+The figures come from the sign-off run of run R01 on the routed database of
+the frozen RTL (records in `runs/`), at the slow corner (ss, 1.60 V, 100 C)
+for setup and at every corner for hold, with extracted parasitics and 5% OCV,
+unless stated otherwise.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Core clock 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps setup uncertainty | placed, func: WNS +0.12 ns, TNS 0 | P04 |
-| Hold met at ff with 50 ps uncertainty | placed, func: +0.06 ns | P04 |
-| AXI4-Lite clock 40 MHz, divided, synchronous | `cfg_clk` from the divider's gate, forwarded on `s_axil_aclk`; worst placed slack +6.16 ns | P04 |
-| Acquisition clock 40 MHz, asynchronous | Gray-pointer FIFO, crossings bounded at one core period; +10.67 ns placed | P04 |
-| Port delays 8.75 ns (acq), 6.8 ns (image), 11.25 ns (AXI4-Lite) | in the SDC of both modes; worst port path +0.12 ns (`m_img_tready`) | P04 |
-| Modes func and shift at 25 MHz | both SDCs pass the early sign-off run; shift timing not yet reported | P04 |
-| Full scan, clock gating | 8,115 of 8,115 registers are scan flops in eight chains of one domain each (6 x 1,240 or 1,241 on `core_clk`, 118 on `cfg_clk`, 556 on `acq_clk`); 62 test-enabled clock gates; every chain shifts in the netlist simulation | `make scan-sim` |
-| L outline, bounding box 3:2, notch lower right, 45% start | die 3833.64 x 2556.80 um, L core 7.22 mm2, 44.95% at floorplan, 47.65% placed | P04 |
-| Pins: acquisition on notch edges, image left, AXI4-Lite and clocks top | floorplan check passes | P04 |
-| Signals on met1 to met4, grid on met4 and met5 | yes; global-route overflow 0 | P04 |
-| Static IR drop within 3% per rail, 6 mW per SRAM | estimate 1.94% (VDD), 2.09% (VSS) from OpenROAD's own analysis, not the sign-off check | P03 |
-| Amplitude pass 4 cycles per pixel per transmit (at most 6144) | 6144 cycles | B01 |
-| Coherence pass 4 cycles per pixel without refetches (at most 98,304 lane-cycles) | (7069 - 925) x 16 = 98,304 | B01 |
-| Every output beat on the base RTL's cycle | 1536 of 1536 beats on the recorded trace | B01 |
-| Bench, coverage, mutants | 12 of 12 runs; lines 100%, branches 98.7%; mutants 27 of 30 and 19 of 20 | B01 |
-| About 36,000 cells | 37,713 standard cells synthesized, 52,508 placed with repair buffers and ties | S01, P04 |
+| Core clock 80 MHz at ss with OCV, 375 ps setup uncertainty | **missed**: func WNS -1.46 ns, 65 endpoints, TNS -24.2 ns (`cfg_clk` to `core_clk` paths) | R01 |
+| Hold met at ff (and at every corner), 50 ps uncertainty | **missed**: func -0.30 ns at ff (169 endpoints), -0.83 ns at ss; shift -2.70 ns at ss from the reset pins | R01 |
+| AXI4-Lite clock 40 MHz, divided, synchronous | `cfg_clk` from the divider's gate, forwarded on `s_axil_aclk`; `cfg_clk` arrives about 2.4 ns after `core_clk` | R01, C01 |
+| Acquisition clock 40 MHz, asynchronous | Gray-pointer FIFO; crossings checked, one configuration entry corrected after R01 | R01 |
+| Port delays 8.75 ns (acq), 6.8 ns (image), 11.25 ns (AXI4-Lite) | in the SDC of both modes; port registers spread 0.68 ns (`core_clk`) and 0.92 ns (`acq_clk`) about the mean, against 0.5 and 0.75 ns | R01 |
+| Modes func and shift at 25 MHz | both timed at three corners; shift setup +1.22 ns | R01 |
+| Full scan, clock gating | 8,121 scan flops in eight chains of one domain each; 62 test-enabled clock gates | R01 |
+| L outline, bounding box 3:2, notch lower right, 45% start | die 3833.64 x 2556.80 um, 7,351,388 um2 over the L; 44.94% at floorplan, 47.41% placed | P06 |
+| Pins: acquisition on notch edges, image left, AXI4-Lite and clocks top | floorplan check passes | P06 |
+| Signals on met1 to met4, grid on met4 and met5 | routing check passes, 0 router violations, 3,888 mm of signal wire | R01 |
+| Static IR drop within 3% per rail, 6 mW per SRAM | 1.71% (VDD), 1.86% (VSS), fed from the met5 trunks on the top edge | R01 |
+| DRC and LVS | kit's KLayout deck: 0 markers; LVS with Magic: clean (SRAMs as the kit's black boxes) | R01 |
+| Power, sustained workload | 140.5 mW at tt, of which 104.4 mW for the ten SRAMs | R01 |
+| Amplitude pass 4 cycles per pixel per transmit (at most 6144) | 6144 cycles | R01 |
+| Coherence pass 4 cycles per pixel without refetches (at most 98,304 lane-cycles) | (7069 - 925) x 16 = 98,304 | R01 |
+| Every output beat on the base RTL's cycle | RTL: 1536 of 1536 beats on the trace; netlists: 2 cycles early from two or three of four random starts | R01 |
+| Bench, coverage, mutants | 12 of 12 runs; coverage and mutant bars pass; five survivors listed in B01 and R01 | R01 |
+| About 36,000 cells | 37,636 synthesized, 62,238 placed with the tree, repair buffers, ties and diodes | R01 |
 
 ## Building
 
@@ -49,14 +55,18 @@ holds every result and is made afresh by the commands below.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks: model checks, `signoff` on lock, design, bench, coverage and mutants, the flow to the placed database, the floorplan check and the early sign-off run; ends with `CI: N passed, N failed` |
+| `make signoff` | every stage to GDS, the hand-off views, the routed picture, the whole `signoff` run (`RECORD=1` renews `runs/signoff.csv`) and the project's own checks on the routed database; ends with `make signoff: N passed, N failed in M min` |
 | `make synth` | synthesis through OpenROAD-flow-scripts (`build/nakusp_tfm/synth/1_synth.v`) |
 | `make floorplan` | floorplan, macros, pins, taps and power grid |
 | `make place` | through detailed placement, with `build/nakusp_tfm/reports/place.txt` |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make scan-sim` | shifts random patterns through the eight scan chains of the placed netlist |
-| `make reset-xsim` | four-state simulation of the placed netlist from X through minimum-length resets |
+| `make cts`, `make global-route`, `make route` | clock trees and fast-corner hold repair, global route with antenna repair, detailed route |
+| `make final` | setup, slew and hold repair on the routed database, fill cells, and the GDS (`build/nakusp_tfm/nakusp_tfm.gds`) |
+| `make views` | LEF abstract, Liberty at ss and ff, netlist, SPEF and SDC in `build/nakusp_tfm/views/` |
+| `make clock-report CLOCK_STAGE=final` | insertion delay and skew by sink group, one corner a session |
+| `make check-floorplan` | holds a placed or routed database (`PLACED_DB=`) to the floorplan and scan targets |
+| `make scan-sim`, `make reset-xsim` | scan shift through the eight chains, and four-state reset from X, on the netlist of `PLACED_DB` |
 | `make early` | `signoff run --early` on the placed database |
-| `make picture` | layout picture of the placed database |
+| `make picture`, `make routed-picture` | layout pictures of the placed and routed databases |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` |
 | `tb/make_beat_trace.sh` | records the workload's beat trace (only from the base RTL) |
 
@@ -65,55 +75,63 @@ run repeats exactly at a given value.
 
 ## Status
 
-Closed: the specification and interface documents, the reference model, the
-full RTL at 16 lanes, the self-checking bench (12 runs, all passing, about
-35 s), coverage and mutant bars, the constraints of both modes, synthesis,
-the flow to a placed database that meets setup and hold with ideal clocks,
-and the eight scan chains, which shift every bit in the netlist simulation.
+Closed: the specification, interface and integration documents, the
+reference model, the RTL at 16 lanes (frozen at `d55b527`), the
+self-checking bench (12 runs), the coverage and mutant bars, the
+constraints of both modes, and a flow from synthesis to GDS with the
+hand-off views. The eight scan chains shift every bit in the netlist
+simulation, and the four-state reset simulation of the synthesized netlist
+leaves no control output unknown. In sign-off run R01, lock, design, size,
+structure, equivalence, bench, placement, coverage, grid, parasitics,
+corners, macros, power, constraints, exceptions, SDC, IR drop, routing, RTL,
+mutants, LVS, DRC and goals pass.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-- The four-state reset simulation fails. From X, the read pointer of the
-  acquisition FIFO clears only once its stop count is known, which is after
-  the first reset; the table handshake and `CTRL` take the core reset on
-  `cfg_clk`, which runs only from the core reset's release; and
-  `m_img_tuser` and `m_img_tlast` have no reset. `s_acq_tready`, the
-  AXI4-Lite ready signals, `m_img_tvalid`, `m_img_tuser` and `m_img_tlast`
-  therefore stay unknown after the first reset. After a second reset only
-  `m_img_tuser` and `m_img_tlast` do.
-- Scan chains mix registers on gated and free branches of `core_clk`
-  (2,575 of 7,435 chain steps cross between branches, 552 of them between
-  a gate and the free tree), so the clock trees must hold the skew between
-  those branches within the shift paths' hold margin.
-- `scan_en` reaches the scan enables through a chain of about 45 repair
-  buffers, 12 to 14 ns at the slow corner; the flow checks its setup over
-  three periods of the capturing clock.
-- Clock trees, routing, GDS, the hand-off views and a whole `signoff` run in
-  both modes; the design is not signed off. A trial of the tree and routing
-  stages on a copy of the placed database (run T01) routed with no router
-  violation but missed setup by 0.28 ns and hold by 0.22 ns, with 2 to 3 ns
-  of skew in the tree.
-- Four mutant survivors remain (run B01); none changes a port's behaviour
-  beyond the latency that the interface document leaves free.
-- The bench takes 33 to 43 s under the signoff command depending on load,
-  against its 40 s budget.
-- At 32 lanes the image FIFO of 2 `LANES` entries would let groups wait; the
-  block is built at 16 lanes, where this does not occur.
+- Setup misses by 1.46 ns at the slow corner, mostly on paths from
+  `cfg_clk` registers into `core_clk`, because the divider's gate could not
+  be raised far enough up the tree and `cfg_clk` arrives about 2.4 ns after
+  `core_clk`.
+- Hold misses at every corner (-0.30 ns at ff, -0.83 ns at ss in the
+  functional mode), and in the shift mode the reset pins miss hold and
+  removal by up to 2.7 ns against the late registers of their domain.
+- The clock tree: port registers spread 0.68 ns (`core_clk`) and 0.92 ns
+  (`acq_clk`) about their mean against 0.5 and 0.75 ns, nine clock pins see
+  349 ps of slew at tt against 150 ps, and branches that the router takes
+  around the sign banks carry up to 0.7 pF. The tree builder places its
+  branch points without regard to the macros; a tree whose branches follow
+  the channels is the main closure item.
+- 2,402 pins over the 0.75 ns slew limit at ss, most on long nets with
+  antenna diodes, and five nets over the antenna ratio. The slow-corner
+  repair round on the routed database (`route_setup`) repairs the slews and
+  the slow-corner hold, and is in the default flow; its detailed route did
+  not finish in time for R01, which signed off the detailed-route database
+  (`FINAL_INPUT=detail_route`).
+- Gate simulation of the workload: from two or three of the four random
+  starts every beat comes two cycles before the base trace. The divider
+  runs through the power-on reset at the phase of its start state, which
+  moves the bench's first AXI4-Lite access by one `s_axil_aclk` period, as
+  the interface document allows; the bench paces the frame from it.
+- The Liberty views carry no AXI4-Lite arcs (the model writer drops arcs of
+  internal generated clocks), and the LEF abstract is the bounding box with
+  the notch kept free by blockages.
 - The zone-width revision (functional ECO) is not started.
 - SRAM timing at the slow and fast corners rests on the kit's typical view
   with a 10% derate, so every SRAM figure is an estimate.
+- The bench takes 33 to 43 s under the sign-off command depending on load,
+  against its 40 s budget.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification (with the RTL freeze), interface, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking bench, SRAM simulation model, trace script |
 | `model/` | reference model, case generator, model checks |
 | `tests/cases/` | generated test cases, the beat trace and the netlist benches |
 | `constraints/` | SDC by mode, clock and interface |
-| `flow/` | synthesis settings and the Tcl stages from floorplan on |
-| `scripts/` | floorplan check and CI steps |
-| `signoff/` | sign-off configuration and the locked limits |
-| `runs/` | run table, run records, report excerpts, layout picture |
+| `flow/` | synthesis settings, the Tcl stages from floorplan to GDS, the view scripts |
+| `scripts/` | floorplan check, clock report, netlist simulations, CI and sign-off drivers |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `runs/` | run table, run records, report excerpts, layout pictures, `signoff.csv` |
