@@ -35,8 +35,11 @@ for chain in "${!lengths[@]}"; do
     plusargs+=("+length$chain=${lengths[$chain]}")
 done
 
-# Kit cell models without delays
-timeout 900 iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s scan_shift_tb -o "$folder/scan_shift.vvp" \
+# Kit cell models, with a delay of 1 ns on the flip-flops and latches only.
+# Without it the zero-delay buffers of the clock tree reach some registers a
+# few events later than others, and 512 bits raced through on the routed
+# netlist.
+timeout 900 iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s scan_shift_tb -o "$folder/scan_shift.vvp" \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
     tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v "$netlist" tests/cases/netlist/scan_shift_tb.sv \
     > "$folder/scan_shift_compile.log" 2>&1 || fail "compile failed, see $folder/scan_shift_compile.log"

@@ -1461,6 +1461,23 @@ module nakusp_tfm_tb;
   // Run
   // ==========================================================================
 
+  // The first access after the power-on reset is offered on core_clk edge 11
+  // after the release, one s_axil_aclk period after the latest edge on which
+  // the port can open. A count of s_axil_aclk edges would move the frame with
+  // the divider's power-up phase, off the workload beat trace.
+  localparam int FIRST_ACCESS_EDGE = 11;
+
+  task automatic wait_first_access_edge();
+    int edges;
+    do begin
+      u_axil.step();
+      edges = $rtoi(in_periods($realtime - core_release) + 0.5);
+    end while (edges < FIRST_ACCESS_EDGE);
+    check(edges == FIRST_ACCESS_EDGE,
+          $sformatf("no s_axil_aclk edge on core_clk edge %0d after the power-on reset release, the next on edge %0d",
+                    FIRST_ACCESS_EDGE, edges));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     last_progress = 0.0;
@@ -1472,7 +1489,7 @@ module nakusp_tfm_tb;
       cfg_rst_n  = 1'b1;
       @(posedge acq_clk);
       #(DRIVE_NS) acq_rst_n = 1'b1;
-      wait (u_axil.since_release > 4);
+      wait_first_access_edge();
       check_id("after power-on reset");
     end
 
