@@ -117,3 +117,40 @@ Failed, with the figure of each, all listed in ``signoff/pending``:
 Not run on this database: the routed-database repair rounds, so the slews
 and the slow-corner hold misses above are before that repair.
 
+
+3 Own checks
+============
+
+The project's own scripts ran on the same routed database (``build/r01``).
+
+.. table::
+
+   ===========================  ==================================================
+   Check                        Result
+   ===========================  ==================================================
+   floorplan and scan targets   pass: L die 3833.64 x 2556.80 um, 44.94% at
+                                floorplan, 48.52% routed, macros 40.02 um from the
+                                core edge and 60.26 um apart, pins on their edges,
+                                8,121 registers in eight single-domain chains,
+                                signals up to met4
+   clock groups (slow)          ``core_clk`` registers 7.19 to 9.41 ns, SRAM clock
+                                pins +0.05 ns and the refetch loop +0.13 ns about
+                                their mean, ``cfg_clk`` 10.56 ns
+                                (``r01_clock_groups.txt``, placement parasitics)
+   scan shift simulation        first run: 512 bits differ in chains 0, 3, 4 and 5;
+                                with a 1 ns delay on the flip-flops, so that the
+                                zero-delay tree buffers cannot race them, every bit
+                                of all eight chains is as sent
+   four-state reset simulation  pass: no control output unknown in 400 cycles
+   beat trace                   the bench's workload run: 1536 of 1536 beats on the
+                                base RTL's cycles
+   ===========================  ==================================================
+
+``make signoff`` has not run from a clean checkout in one piece. The stages
+of this pass took 5 min for synthesis, 26 min to detailed placement, 4 min
+for the trees and hold repair, 6 min for global route, 31 min for detailed
+route, 2 min for fill and stream, 2 min for the views and 34 min for the
+sign-off run, about 1 h 50 min with the own checks. The slow-corner repair
+round that the default flow adds had run 95 minutes, most of it in the
+detailed router's antenna round, with 614 violations left, when it was
+stopped.

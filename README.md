@@ -79,8 +79,8 @@ Closed: the specification, interface and integration documents, the
 reference model, the RTL at 16 lanes (frozen at `d55b527`), the
 self-checking bench (12 runs), the coverage and mutant bars, the
 constraints of both modes, and a flow from synthesis to GDS with the
-hand-off views. The eight scan chains shift every bit in the netlist
-simulation, and the four-state reset simulation of the synthesized netlist
+hand-off views. On the routed netlist of R01 the eight scan chains shift
+every bit in the netlist simulation, and the four-state reset simulation
 leaves no control output unknown. In sign-off run R01, lock, design, size,
 structure, equivalence, bench, placement, coverage, grid, parasitics,
 corners, macros, power, constraints, exceptions, SDC, IR drop, routing, RTL,
@@ -111,7 +111,9 @@ Open, each with its figure in `signoff/pending`:
   starts every beat comes two cycles before the base trace. The divider
   runs through the power-on reset at the phase of its start state, which
   moves the bench's first AXI4-Lite access by one `s_axil_aclk` period, as
-  the interface document allows; the bench paces the frame from it.
+  the interface document allows; the bench paced the frame from it. The
+  bench now makes that access on a fixed `core_clk` cycle and matches the
+  trace from random RTL starts; the gate simulation has not run again.
 - The Liberty views carry no AXI4-Lite arcs (the model writer drops arcs of
   internal generated clocks), and the LEF abstract is the bounding box with
   the notch kept free by blockages.
