@@ -60,7 +60,7 @@ holds every result and is made afresh by the commands below.
 | `make floorplan` | floorplan, macros, pins, taps and power grid |
 | `make place` | through detailed placement, with `build/nakusp_tfm/reports/place.txt` |
 | `make cts`, `make global-route`, `make route` | clock trees and fast-corner hold repair, global route with antenna repair, detailed route |
-| `make final` | setup, slew and hold repair on the routed database, fill cells, and the GDS (`build/nakusp_tfm/nakusp_tfm.gds`) |
+| `make final` | setup, slew and slow-corner hold repair on the routed database (`route_setup`), fill cells, and the GDS (`build/nakusp_tfm/nakusp_tfm.gds`); `FINAL_INPUT=route_hold` adds the fast-corner round, `FINAL_INPUT=detail_route` skips both |
 | `make views` | LEF abstract, Liberty at ss and ff, netlist, SPEF and SDC in `build/nakusp_tfm/views/` |
 | `make clock-report CLOCK_STAGE=final` | insertion delay and skew by sink group, one corner a session |
 | `make check-floorplan` | holds a placed or routed database (`PLACED_DB=`) to the floorplan and scan targets |
