@@ -234,16 +234,20 @@ seven cycles into a reset from an unknown power-up state too.
 ---------------
 
 Each clock pin on the top edge feeds a trunk of ``clkbuf_16`` buffers, one
-every 450 um, that runs down and then across to the centre of its sinks. The
-``core_clk`` trunk ends at the elbow cluster and the ``acq_clk`` trunk at
-the FIFO's write side by the notch corner. The tool's tree is built below
-each trunk end and below every clock gate, without the tool's insertion
-delays. The 20 SRAM clock pins are taken off the tree before it is built and
+every 450 um, that runs along the top edge, down the nearest column clear of
+every macro, and across to the centre of its sinks. The ``core_clk`` trunk
+ends at the elbow cluster and the ``acq_clk`` trunk at the FIFO's write side
+by the notch corner. The tool's tree is built below each trunk end and below
+every clock gate, without the tool's insertion delays, and every clock wire
+longer than 400 um is then buffered. The 20 SRAM clock pins are taken off the tree before it is built and
 each gets a buffer of its own beside the pin, fed from the net above the
 nearest leaf buffer, so that the pin sits at the depth of the registers
 around it, its port registers among them. Each clock gate whose registers
-arrive late is then moved up its own branch to the buffer whose output
-arrives that much earlier. ``s_axil_aclk`` is removed before the tree is
+arrive late is then moved up its own branch, within 300 um, to the buffer
+whose output arrives that much earlier, and in a second pass each early
+leaf gets up to two delay buffers. The target is the mean arrival of the
+registers on free branches, and the divider's gate is balanced against that
+of ``core_clk``. ``s_axil_aclk`` is removed before the tree is
 built, because a second clock on the net of ``cfg_clk`` stops the tree
 builder, and returns with the constraints, which are read again after the
 tree so that the port delays count from the registers' mean arrival.
