@@ -352,7 +352,9 @@ every SRAM to reach its met4 supply rails. Power enters only through two
 20 um met5 trunks along the top edge. At about 110 mW per rail, the met4
 straps carry the lower block's current 2.5 mm down from the trunks; at
 0.047 ohm per square they were widened from 3.2 to 4.8 um after the first
-analysis read 2.9% of drop, and the estimate is now 2.1% (run P03). The
+analysis read 2.9% of drop. The sign-off check, at 140.5 mW over the
+workload with 6 mW for each SRAM, gives 1.71% on ``VDD`` and 1.86% on
+``VSS`` (run R01). The
 3% limit is the block's own; the chip-level grid above it is outside this
 block.
 
