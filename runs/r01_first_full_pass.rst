@@ -154,3 +154,9 @@ sign-off run, about 1 h 50 min with the own checks. The slow-corner repair
 round that the default flow adds had run 95 minutes, most of it in the
 detailed router's antenna round, with 614 violations left, when it was
 stopped.
+
+The synthesis of this pass ran with ``THREADS=4``, the later stages with
+eight. ``.ci/run`` in a clean clone, which synthesizes with eight, placed
+with WNS +0.38 ns against +0.14 ns here and passed in 33 min ("CI: 6
+passed, 0 failed"), so a rebuild at the default thread count does not
+repeat R01's figures exactly.

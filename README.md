@@ -70,8 +70,11 @@ holds every result and is made afresh by the commands below.
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` |
 | `tb/make_beat_trace.sh` | records the workload's beat trace (only from the base RTL) |
 
-`THREADS` (default 8) sets the thread count of every OpenROAD stage, so a
-run repeats exactly at a given value.
+`THREADS` (default 8) sets the thread count of synthesis and of every
+OpenROAD stage, so a run repeats exactly at a given value. Run R01 was
+synthesized with 4 and laid out with 8; a clean checkout at 8 places with
+WNS +0.38 ns against R01's +0.14 ns. `.ci/run` in a clean clone passed in
+33 min.
 
 ## Status
 
