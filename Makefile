@@ -6,7 +6,9 @@
 SHELL       := /bin/bash
 DESIGN      := nakusp_tfm
 BUILD_DIR   := build/$(DESIGN)
-THREADS     ?= 8
+# Every stage, synthesis included, runs at one thread count, since the
+# placer and the repairs give different results at another.
+THREADS     := 8
 OPENROAD    ?= openroad
 SIGNOFF     ?= signoff
 

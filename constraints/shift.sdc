@@ -12,6 +12,11 @@ source $constraints_folder/clocks_shift.tcl
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The scan protocol holds every reset inactive through shift, so that no
+# chain is cleared while it loads. Resets are pulsed only in capture, which
+# the functional constraints time.
+set_case_analysis 1 [get_ports {core_rst_n acq_rst_n cfg_rst_n}]
+
 source $constraints_folder/derates.tcl
 source $constraints_folder/macros.tcl
 source $constraints_folder/ports_drive.tcl

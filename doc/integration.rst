@@ -40,11 +40,18 @@ every layer. The notch is for the receive front-end, and the ``s_acq_*`` pins
 on its two edges face it.
 
 Each timing model is written in a session with only its corner loaded. The
-models time the ``core_clk`` and ``acq_clk`` ports only. The AXI4-Lite ports
-and ``cfg_rst_n`` are timed against ``cfg_clk`` and ``s_axil_aclk``, which are
-generated inside the block, and the model writer drops every arc of a
-generated clock. At the top these ports are timed from the netlist and the
-SPEF, or against the SDC's budgets, which are the specification's.
+model writer keeps only arcs whose clock starts on a port, so the models are
+written without ``cfg_clk`` and ``s_axil_aclk``. ``core_clk`` then reaches
+the ``cfg_clk`` registers through the divider's gate, and every arc of the
+models refers to the ``core_clk`` or ``acq_clk`` pin. ``s_axil_aclk`` is a
+clock-to-output arc from ``core_clk``. Only every second ``core_clk`` rising
+edge passes the gate, which a model cannot express, so at the top the
+AXI4-Lite paths to and from the block take a multicycle of two ``core_clk``
+periods for setup and one for hold. The port bits without arcs are the
+supplies, ``scan_en`` and ``test_mode``, the byte address bits
+``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``, and bit 0 of both
+responses, which is constant. The SDC view keeps the generated clocks and the
+specification's budgets.
 
 2 Floorplan and pins
 ====================
@@ -98,7 +105,10 @@ Every register is a scan flop in one of eight chains, each of one clock
 domain (specification, section 3). In the shift mode ``test_mode`` and
 ``scan_en`` are 1 and every clock runs at 25 MHz, with 5 ns input and output
 budgets on the scan ports. ``test_mode`` takes each reset straight from its
-pin, so the tester controls every reset during shift and capture.
+pin, so the tester controls every reset in capture. The three resets must be
+held inactive (high) for the whole of shift, because the shift constraints
+take them as constant and a reset edge during shift would clear the chains.
+The scan shift simulation applies the same protocol.
 
 6 Antennas and fill
 ===================

@@ -153,7 +153,11 @@ export SETUP_MARGIN       = 0.1
 export SLEW_MARGIN        = 15
 export MAX_BUFFER_PERCENT = 10
 
-REPAIR_SETTINGS = SETUP_MARGIN SLEW_MARGIN MAX_BUFFER_PERCENT
+# A met1 wire of 800 um (0.7 kohm, 0.14 pF) adds about 0.3 ns to the edge
+# at its far end, which leaves a buf_4 inside the 0.75 ns limit at ss.
+export MAX_WIRE_LENGTH    = 800
+
+REPAIR_SETTINGS = SETUP_MARGIN SLEW_MARGIN MAX_BUFFER_PERCENT MAX_WIRE_LENGTH
 
 # ------------------------------------------------------------------------------
 # Detailed placement
@@ -168,21 +172,25 @@ DETAIL_PLACE_SETTINGS = PLACE_PADDING TIE_CELL_PADDING
 # ------------------------------------------------------------------------------
 
 export CTS_ROOT_BUFFER       = sky130_fd_sc_hd__clkbuf_16
-export CTS_BUFFERS           = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export CTS_CLUSTER_SIZE      = 30
-export CTS_CLUSTER_DIAMETER  = 100
-export CTS_TRUNK_STEP        = 450
-export CTS_WIRE_LIMIT        = 400
+export CTS_LEAF_BUFFER       = sky130_fd_sc_hd__clkbuf_8
+export CTS_BUFFERS           = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_LEAF_SIZE         = 16
+export CTS_NET_LOAD          = 0.35
+export CTS_LEAF_LOAD         = 0.07
+export CTS_LEAF_SPLIT        = 0.14
+export CTS_WIRE_CAP          = 0.000215
+export CTS_TRUNK_STEP        = 1000
 export CTS_BALANCE_PASSES    = 2
 export CTS_BALANCE_TOLERANCE = 0.15
+export CTS_BALANCE_QUANTILE  = 0.5
 export CTS_RAISE_BUFFERS     = 0
-export CTS_RAISE_REACH       = 300
+export CTS_RAISE_REACH       = 1000
 export CTS_DELAY_BUFFER      = sky130_fd_sc_hd__clkbuf_2
 export CTS_DELAY_STEP        = 0.3
 export CTS_DELAY_LIMIT       = 2
 
-CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-               CTS_TRUNK_STEP CTS_WIRE_LIMIT CTS_BALANCE_PASSES CTS_BALANCE_TOLERANCE CTS_RAISE_BUFFERS CTS_RAISE_REACH \
+CTS_SETTINGS = CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_BUFFERS CTS_LEAF_SIZE CTS_NET_LOAD CTS_LEAF_LOAD CTS_LEAF_SPLIT CTS_WIRE_CAP \
+               CTS_TRUNK_STEP CTS_BALANCE_PASSES CTS_BALANCE_TOLERANCE CTS_BALANCE_QUANTILE CTS_RAISE_BUFFERS CTS_RAISE_REACH \
                CTS_DELAY_BUFFER \
                CTS_DELAY_STEP CTS_DELAY_LIMIT CLOCK_GATE_CELLS SETUP_MARGIN \
                MAX_BUFFER_PERCENT PLACE_PADDING TIE_CELL_PADDING MACRO_HALO PORT_GAP
@@ -256,3 +264,11 @@ FINAL_SETTINGS = FILL_CELLS FINAL_INPUT
 
 export REFETCH_CELLS   = u_coherence_unit.u_refetch_decision.*
 export ESTIMATE_FANOUT = 500
+
+# ------------------------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------------------------
+
+# A register whose data inputs these ports reach through logic alone takes
+# a synchronous reset.
+export RESET_PORTS = core_rst_n acq_rst_n cfg_rst_n

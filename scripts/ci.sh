@@ -7,7 +7,6 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 PYTHON="${PYTHON:-python3}"
-THREADS="${THREADS:-8}"
 passed=0
 failed=0
 failures=()
@@ -27,15 +26,22 @@ step() {
     fi
 }
 
-# Model, bench, coverage and mutants
+# Model, bench, coverage and mutants, beside the flow
+mkdir -p build/ci
+signoff run signoff/nakusp_tfm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci \
+    >build/ci/function.log 2>&1 &
+function_job=$!
+
 step model    "$PYTHON" model/test_model.py
-step function signoff run signoff/nakusp_tfm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Flow to the placed database
-step place    make place THREADS="$THREADS"
-step floorplan make check-floorplan THREADS="$THREADS"
-step timing   scripts/check_place_timing.sh build/nakusp_tfm/reports/place.txt
-step early    make early THREADS="$THREADS"
+step place     make place
+step floorplan make check-floorplan
+step timing    scripts/check_place_timing.sh build/nakusp_tfm/reports/place.txt
+step early     make early
+
+step function wait "$function_job"
+cat build/ci/function.log
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -6,7 +6,6 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-THREADS="${THREADS:-8}"
 build="build/nakusp_tfm"
 final="$build/final.odb"
 record=()
@@ -34,16 +33,16 @@ step() {
 }
 
 # Layout and views
-step layout   make final THREADS="$THREADS"
-step views    make views THREADS="$THREADS"
-step picture  make routed-picture THREADS="$THREADS"
+step layout   make final
+step views    make views
+step picture  make routed-picture
 
 # Sign-off command, every group and both modes
 step signoff  signoff run signoff/nakusp_tfm.toml -j "${SIGNOFF_CORES:-$(nproc)}" "${record[@]}"
 
 # Own checks on the routed database and its netlist
-step floorplan make check-floorplan PLACED_DB="$final" THREADS="$THREADS"
-step clocks   make clock-report CLOCK_STAGE=final THREADS="$THREADS"
+step floorplan make check-floorplan PLACED_DB="$final"
+step clocks   make clock-report CLOCK_STAGE=final
 step scan-sim env PLACED_DB="$final" scripts/scan_shift_sim.sh
 step reset-x  env PLACED_DB="$final" scripts/reset_xsim.sh
 

@@ -101,3 +101,10 @@ max    = 6144
 figure = "coherence_fetch_lane_cycles"
 value  = "(bench_coherence_cycles - bench_coherence_refetches) * bench_lanes"
 max    = 98304
+
+# Outline fixed at RTL freeze: 3833.64 x 2556.80 um bounding box, 3:2,
+# lower-right quarter notched (the figure counts the bounding box)
+[[goal]]
+figure = "die_area_um2"
+min    = 9801850
+max    = 9801851

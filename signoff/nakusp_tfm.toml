@@ -62,12 +62,6 @@ from   = ["core_rst_n", "acq_rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into the two-stage synchronizers of the domains it resets"
 
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "acq_rst_n"]
-modes  = ["shift"]
-reason = "test mode takes each reset straight from its pin through the bypass multiplexer, as an input timed against its own domain clock"
-
 # ============================================================================
 # Structure
 # ============================================================================

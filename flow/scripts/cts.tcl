@@ -104,8 +104,9 @@ proc build_trunk {port_name} {
   set count  [expr {max(1, int(ceil($length / $::env(CTS_TRUNK_STEP))))}]
   set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
 
+  # The first buffer sits at the pin, so that the port drives no wire.
   set feed $net
-  for {set k 1} {$k <= $count} {incr k} {
+  for {set k 0} {$k <= $count} {incr k} {
     set distance [expr {$length * $k / $count}]
     foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
       lassign $from fx fy
@@ -133,50 +134,250 @@ proc build_trunk {port_name} {
     $iterm connect $feed
   }
   puts [format "Trunk %-8s %d buffers from (%.0f, %.0f) down x = %.0f to (%.0f, %.0f) for %d sinks" \
-    $port_name $count $pin_x $top_y $column $centre_x $centre_y [llength $sinks]]
+    $port_name [expr {$count + 1}] $pin_x $top_y $column $centre_x $centre_y [llength $sinks]]
   return [$feed getName]
 }
 
-set tree_nets [list [build_trunk core_clk] [build_trunk acq_clk]]
+set tree_roots [list [build_trunk core_clk] [build_trunk acq_clk]]
 
-# Every gated branch is named too, or it gets no tree below its gate.
+# Every gated branch gets a tree of its own below its gate
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
   if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
-    lappend tree_nets [[$gated getNet] getName]
+    lappend tree_roots [[$gated getNet] getName]
   }
+}
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+
+# The tree is built by recursive bisection. A root's sinks are split in
+# halves along the longer side of their box until each group holds about
+# CTS_LEAF_SIZE, so every leaf lies at the same depth below its root. A
+# buffer drives each leaf group from the centre of its sinks. Levels above
+# get buffers where the load demands, the same levels on every branch, so
+# that branch delays match by structure.
+set halo [expr {$::env(MACRO_HALO) + $::env(PORT_GAP) + 2.0}]
+set macro_boxes {}
+foreach macro [macros] {
+  lassign [box_microns [$macro getBBox]] x1 y1 x2 y2
+  lappend macro_boxes [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+}
+
+# Nearest point in the core L and clear of the macros
+proc free_spot {x y} {
+  set shape [outline]
+  dict with shape {}
+  set x [expr {min(max($x, $core_left + 5.0), $core_right - 5.0)}]
+  set y [expr {min(max($y, $core_bottom + 5.0), $core_top - 5.0)}]
+  if {$x > $core_notch_x - 5.0 && $y < $core_notch_y + 5.0} {
+    if {$x - $core_notch_x + 5.0 < $core_notch_y + 5.0 - $y} {
+      set x [expr {$core_notch_x - 5.0}]
+    } else {
+      set y [expr {$core_notch_y + 5.0}]
+    }
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    foreach box $::macro_boxes {
+      lassign $box bx1 by1 bx2 by2
+      if {$x > $bx1 && $x < $bx2 && $y > $by1 && $y < $by2} {
+        set moves [list [list [expr {$x - $bx1}] $bx1 $y] [list [expr {$bx2 - $x}] $bx2 $y] \
+                        [list [expr {$y - $by1}] $x $by1] [list [expr {$by2 - $y}] $x $by2]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+proc split_sinks {sinks depth} {
+  set id [incr ::tree_node]
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  dict set ::tree_span $depth [linsert [expr {[dict exists $::tree_span $depth] ? [dict get $::tree_span $depth] : {}}] end [expr {$width + $height}]]
+  if {$depth == 0} {
+    set ::tree_sinks($id) $sinks
+    set ::tree_children($id) {}
+    set ::tree_location($id) [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}] \
+                                   [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]]
+  } else {
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set first  [split_sinks [lrange $sorted 0 [expr {$half - 1}]] [expr {$depth - 1}]]
+    set second [split_sinks [lrange $sorted $half end] [expr {$depth - 1}]]
+    set ::tree_children($id) [list $first $second]
+    lassign $::tree_location($first) x1 y1
+    lassign $::tree_location($second) x2 y2
+    set ::tree_location($id) [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+  }
+  set ::tree_height($id) $depth
+  return $id
+}
+
+proc place_buffer {master name feed x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block clknet_[string range $name 3 end]]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $output
+  lassign [free_spot $x $y] x y
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  incr ::tree_buffers
+  return $output
+}
+
+# Wire and pin load in pF of a leaf net
+proc leaf_load {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {1.3 * $span * $::env(CTS_WIRE_CAP) + [llength $sinks] * 0.002}]
+}
+
+# A leaf group whose net would be too slow for the clock-pin slew limit is
+# halved again, and a heavy one gets the larger buffer.
+proc place_leaf {sinks feed name} {
+  set load [leaf_load $sinks]
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$load > $::env(CTS_LEAF_SPLIT) && [llength $sinks] > 1} {
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    place_leaf [lrange $sorted 0 [expr {$half - 1}]] $feed ${name}_a
+    place_leaf [lrange $sorted $half end] $feed ${name}_b
+    return
+  }
+  set master [expr {$load > $::env(CTS_LEAF_LOAD) ? $::env(CTS_ROOT_BUFFER) : $::env(CTS_LEAF_BUFFER)}]
+  set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]
+  set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]
+  set output [place_buffer $master $name $feed $x $y]
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+
+# A node whose net would load its buffer past CTS_NET_LOAD gets one buffer
+# for each half.
+proc connect_node {id feed tree buffered} {
+  set height $::tree_height($id)
+  set name clktree_${tree}_$id
+  if {$height == 0} {
+    place_leaf $::tree_sinks($id) $feed $name
+    return
+  }
+  if {[lindex $buffered $height]} {
+    set lower [expr {$height - 1}]
+    while {![lindex $buffered $lower]} {
+      incr lower -1
+    }
+    if {[net_load $id $lower] > $::env(CTS_NET_LOAD)} {
+      foreach child $::tree_children($id) suffix {a b} {
+        set output [place_buffer $::env(CTS_ROOT_BUFFER) ${name}_$suffix $feed {*}$::tree_location($id)]
+        connect_node $child $output $tree $buffered
+      }
+      return
+    }
+    set feed [place_buffer $::env(CTS_ROOT_BUFFER) $name $feed {*}$::tree_location($id)]
+  }
+  foreach child $::tree_children($id) {
+    connect_node $child $feed $tree $buffered
+  }
+}
+
+proc nodes_at {id height} {
+  if {$::tree_height($id) == $height} {
+    return [list $id]
+  }
+  set found {}
+  foreach child $::tree_children($id) {
+    lappend found {*}[nodes_at $child $height]
+  }
+  return $found
+}
+
+# Wire and pin load in pF of a buffer at node id driving the nodes at height last
+proc net_load {id last} {
+  lassign $::tree_location($id) x y
+  if {$::tree_height($id) == $last} {
+    return [expr {[llength $::tree_sinks($id)] * 0.002}]
+  }
+  set load 0.0
+  foreach child $::tree_children($id) {
+    lassign $::tree_location($child) cx cy
+    set load [expr {$load + (abs($cx - $x) + abs($cy - $y)) * $::env(CTS_WIRE_CAP)}]
+    if {$::tree_height($child) > $last} {
+      set load [expr {$load + [net_load $child $last]}]
+    } else {
+      set load [expr {$load + 0.005}]
+    }
+  }
+  return $load
+}
+
+proc build_tree {net_name tree} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [box_microns [[$iterm getInst] getBBox]] x1 y1 x2 y2
+      lappend sinks [list $iterm [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+    }
+  }
+  set count [llength $sinks]
+  set depth [expr {$count > 0 ? max(0, int(round(log(double($count) / $::env(CTS_LEAF_SIZE)) / log(2.0)))) : 0}]
+  if {$depth == 0} {
+    puts [format "Tree %3d %-48s %5d sinks, driven directly" $tree $net_name $count]
+    return
+  }
+  set ::tree_span [dict create]
+  array unset ::tree_sinks
+  array unset ::tree_children
+  array unset ::tree_location
+  array unset ::tree_height
+  set root [split_sinks $sinks $depth]
+
+  # Buffered levels, counted from the leaves. A level gets buffers when the
+  # nets from the level above would otherwise load a buffer past
+  # CTS_NET_LOAD on most branches, with the wire following the bisection.
+  set buffered [lrepeat [expr {$depth + 1}] 0]
+  lset buffered 0 1
+  set last 0
+  for {set height 1} {$height <= $depth + 1} {incr height} {
+    set top [expr {min($height, $depth)}]
+    set loads [lsort -real [lmap id [nodes_at $root $top] {net_load $id $last}]]
+    set load [lindex $loads [expr {int(0.8 * ([llength $loads] - 1))}]]
+    if {$load > $::env(CTS_NET_LOAD) && $height - 1 > $last} {
+      lset buffered [expr {$height - 1}] 1
+      set last [expr {$height - 1}]
+    }
+  }
+  set levels [tcl::mathop::+ {*}$buffered]
+  set ::tree_buffers 0
+  connect_node $root $net $tree $buffered
+  puts [format "Tree %3d %-48s %5d sinks, %d levels of %d, %d buffers" $tree $net_name $count \
+    $levels [expr {$depth + 1}] $::tree_buffers]
+}
+
+set tree_node 0
+set tree_index 0
+foreach net_name $tree_roots {
+  build_tree $net_name [incr tree_index]
 }
 
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::env(TIE_CELL_PADDING) \
   -right $::env(TIE_CELL_PADDING)
 detailed_placement
-
-# ------------------------------------------------------------------------------
-# Clock trees
-# ------------------------------------------------------------------------------
-
-# The tree's own non-default rule on the root nets stops later repairs
-# (ODB-0445, GRT-0183), so the tree is built without one. With insertion
-# delays, the clock gates went on a tree of their own whose estimates put the
-# gated registers 2 ns apart, so each gate is taken as a plain sink and
-# balanced below. The net names go in as one string, because the tool splits
-# them at spaces and escaped brackets would not survive a Tcl list.
-clock_tree_synthesis \
-  -clk_nets [join $tree_nets " "] \
-  -root_buf $::env(CTS_ROOT_BUFFER) \
-  -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -no_insertion_delay \
-  -obstruction_aware \
-  -apply_ndr none
-
-# Branches that the router must take around the macros carried up to 0.7 pF
-# at global route, with 1 ns slews, so every clock wire longer than the limit
-# is buffered.
-repair_clock_nets -max_wire_length $::env(CTS_WIRE_LIMIT)
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -385,19 +586,35 @@ proc report_spread {title groups} {
   }
 }
 
-# A late leaf moves up its own branch to the buffer whose output arrives
-# that much earlier. From the second pass on, an early leaf gets delay
+# A late gate moves to the tree buffer, on its own branch or another
+# within reach, whose input arrives that much earlier, with one gate a
+# buffer in each pass. From the second pass on, an early leaf gets delay
 # buffers in front of it. A leaf below one that moved in the same pass waits
-# for the next, since its own registers moved with it. The target is the mean arrival of the registers
-# on free branches, and for cfg_clk, which has none, that of core_clk. Leaf buffers raised as well as gates loaded the
-# upper buffers so much that the latest register went from 8.2 to 11.9 ns,
-# so by default only the gates move.
+# for the next. The target is a quantile of the arrivals on free branches,
+# and for cfg_clk, which has none, that of core_clk. Leaf buffers moved as
+# well loaded the upper nets so much that the latest register went from
+# 8.1 to 8.3 ns, so by default only the gates move.
 set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
 set inserted 0
 for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
   set groups [leaf_drivers]
   report_spread "pass $pass" $groups
+
+  # Buffers that a late gate may move to: any on the free part of its
+  # clock's tree, with the arrival at their input
+  set sources [dict create core_clk {} acq_clk {}]
+  foreach inst [$block getInsts] {
+    if {[is_buffer $inst] && [[$inst findITerm A] getNet] ne "NULL" &&
+        [[[$inst findITerm A] getNet] getSigType] eq "CLOCK"} {
+      set root [tree_root $inst]
+      if {[dict exists $sources $root]} {
+        lassign [box_microns [$inst getBBox]] ux uy
+        dict lappend sources $root [list $inst [arrival [sta::find_pin [$inst getName]/A]] $ux $uy]
+      }
+    }
+  }
   set moved {}
+  set used {}
   set raised 0
   set delayed 0
   set targets [dict create]
@@ -409,7 +626,8 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
       }
     }
     if {[llength $times] > 0} {
-      dict set targets $clock [mean $times]
+      set times [lsort -real $times]
+      dict set targets $clock [lindex $times [expr {int($::env(CTS_BALANCE_QUANTILE) * ([llength $times] - 1))}]]
     }
   }
   dict for {clock leaves} $groups {
@@ -440,21 +658,25 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
         set wanted [expr {$input_time - $error}]
         set best ""
         set best_error $error
-        set buffer [driver [$input getNet]]
+        set root [driver [$input getNet]]
+        set root [expr {$root ne "" && [is_buffer $root] ? [tree_root $root] : ""}]
         lassign [box_microns [$leaf getBBox]] lx1 ly1 lx2 ly2
-        while {$buffer ne "" && [is_buffer $buffer]} {
-          set miss [expr {abs([arrival [sta::find_pin [$buffer getName]/A]] - $wanted)}]
-          lassign [box_microns [$buffer getBBox]] ux1 uy1 ux2 uy2
-          set reach [expr {abs($ux1 - $lx1) + abs($uy1 - $ly1)}]
+        foreach candidate [expr {[dict exists $sources $root] ? [dict get $sources $root] : {}}] {
+          lassign $candidate buffer time ux uy
+          if {$time eq "" || [$buffer getName] in $used} {
+            continue
+          }
+          set miss [expr {abs($time - $wanted)}]
+          set reach [expr {abs($ux - $lx1) + abs($uy - $ly1)}]
           if {$miss < $best_error && $reach <= $::env(CTS_RAISE_REACH)} {
             set best $buffer
             set best_error $miss
           }
-          set buffer [driver [[$buffer findITerm A] getNet]]
         }
         if {$best ne ""} {
           $input disconnect
           $input connect [[$best findITerm A] getNet]
+          lappend used [$best getName]
           lappend moved $name
           incr raised
         }

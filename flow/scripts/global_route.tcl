@@ -3,6 +3,9 @@
 # Global route, antenna repair and timing repair on routes
 # ==============================================================================
 
+# The slow corner alone is loaded: setup, slews and slow-corner hold are
+# repaired here, and the fast-corner hold was repaired after the tree.
+set session_corners {slow}
 source [file join [file dirname [info script]] open.tcl]
 open_stage hold
 set ::clock_tree_built 1
@@ -38,15 +41,14 @@ report_tns -max
 # Design rules and setup on routed parasitics
 # ------------------------------------------------------------------------------
 
-# Hold is left to the tree stage. With both corners in one session, cfg_clk
-# takes the slow latency up to its divider at the fast corner too, and hold
-# repair ground for minutes on 658 misses of u_reg_block that a session of the
-# fast corner alone does not have (hold +0.02 ns after the tree).
-
 # The incremental router stopped during timing repair with GRT-0228 (an edge
-# usage of 65535), so the repaired netlist is routed again whole.
+# usage of 65535), so the repaired netlist is routed again whole. Hold at the
+# slow corner missed by 0.83 ns on routed parasitics, so it is repaired here
+# too, where setup is seen.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) \
+  -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
   -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
 detailed_placement
 global_route -verbose -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt

@@ -12,8 +12,10 @@ estimate_parasitics -placement
 # Slew, capacitance and fanout
 # ------------------------------------------------------------------------------
 
-# The margin covers the wires that legalization lengthens afterwards.
-repair_design -slew_margin $::env(SLEW_MARGIN)
+# The margin covers the wires that legalization lengthens afterwards. Long
+# nets are buffered now, so that antenna diodes later land on short nets
+# and do not add to a slow edge.
+repair_design -slew_margin $::env(SLEW_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
 
 # ------------------------------------------------------------------------------
 # Setup
