@@ -27,7 +27,8 @@ include flow/views.mk
 export NETLIST    = $(SYNTH_NETLIST)
 export SDC_FILE   = constraints/flow.sdc
 export REPORT_SDC = constraints/func.sdc
-CONSTRAINTS      := $(wildcard constraints/*.sdc constraints/*.tcl)
+# The timing models' SDC is read by the view sessions alone.
+CONSTRAINTS      := $(filter-out $(MODEL_SDC),$(wildcard constraints/*.sdc constraints/*.tcl))
 
 # ------------------------------------------------------------------------------
 # Stages

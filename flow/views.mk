@@ -69,8 +69,21 @@ $(SPEF_VIEW): $(FINAL_DB) flow/scripts/views_spef.tcl $(VIEW_SCRIPTS)
 $(SDC_VIEW): $(FINAL_DB) $(SPEF_VIEW) flow/scripts/views_sdc.tcl $(VIEW_SCRIPTS) $(VIEW_CONSTRAINTS)
 	$(call view_session,views_sdc,views_sdc,SPEF_FILE=$(SPEF_VIEW))
 
-TIMING_SETTINGS = SPEF_FILE=$(SPEF_VIEW) VIEW_CORNER=$* CORNER_LIB=$(LIBERTY_DIR)/sky130_fd_sc_hd__$*.lib
+MODEL_SDC       = constraints/views.sdc
+TIMING_SETTINGS = SPEF_FILE=$(SPEF_VIEW) VIEW_CORNER=$* CORNER_LIB=$(LIBERTY_DIR)/sky130_fd_sc_hd__$*.lib \
+                  MODEL_SDC=$(MODEL_SDC)
+
+# Every other port must carry an arc. The supplies, the test inputs (held at
+# 0 in the functional mode), the byte address bits of the word-addressed
+# AXI4-Lite registers and the response bit that is 0 in OKAY and SLVERR have
+# none.
+UNTIMED_PORTS = VDD VSS scan_en test_mode s_axil_awaddr[0] s_axil_awaddr[1] \
+                s_axil_araddr[0] s_axil_araddr[1] s_axil_bresp[0] s_axil_rresp[0]
 
 $(VIEWS_DIR)/$(DESIGN)__%.lib: $(FINAL_DB) $(SPEF_VIEW) $(LIBERTY_DIR)/sky130_fd_sc_hd__%.lib \
-                               flow/scripts/views_timing.tcl $(VIEW_SCRIPTS) $(VIEW_CONSTRAINTS)
+                               flow/scripts/views_timing.tcl scripts/check_timing_model.py \
+                               $(VIEW_SCRIPTS) $(VIEW_CONSTRAINTS)
 	$(call view_session,views_timing,views_timing_$*,$(TIMING_SETTINGS))
+	@python3 scripts/check_timing_model.py $@ '$(UNTIMED_PORTS)' > $(VIEWS_LOGS)/views_arcs_$*.log; \
+	  status=$$?; grep -v '^note' $(VIEWS_LOGS)/views_arcs_$*.log; \
+	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi

@@ -532,6 +532,170 @@ foreach line $lengths {
 summary $start "[llength $lengths] scan chains of one clock domain each hold [dict size $on_chain] of [llength $registers] registers"
 
 # ------------------------------------------------------------------------------
+# Macro pin registers
+# ------------------------------------------------------------------------------
+
+# Registers that drive macro inputs take their reset synchronously or have
+# none, so that no reset changes a macro input inside its setup window.
+set start $misses
+set reset_ports [setting RESET_PORTS]
+
+# Sources of a set of nets through combinational cells: registers, ports,
+# macros, ties and anything else that ends the walk
+proc fanin {nets} {
+  set sources [dict create]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      dict set sources [list open input] 1
+      continue
+    }
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      dict set sources [list undriven [$net getName]] 1
+      continue
+    }
+    if {[string match *dbBTerm* $driver]} {
+      dict set sources [list port [$driver getName]] 1
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[is_register $inst]} {
+      dict set sources [list register $inst] 1
+    } elseif {[$master isBlock]} {
+      dict set sources [list macro [$inst getName]] 1
+    } elseif {[$master isSequential]} {
+      dict set sources [list cell "[$inst getName] ([$master getName])"] 1
+    } else {
+      set inputs [signal_inputs $inst]
+      if {[llength $inputs] == 0} {
+        dict set sources [list tie [[$driver getMTerm] getName]] 1
+      }
+      foreach iterm $inputs {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return [dict keys $sources]
+}
+
+proc tied_high {net} {
+  set driver [net_driver $net]
+  return [expr {$driver ne "" && ![string match *dbBTerm* $driver] \
+              && [[$driver getMTerm] getName] eq "HI" \
+              && [llength [signal_inputs [$driver getInst]]] == 0}]
+}
+
+# Asynchronous when RESET_B or SET_B is not tied inactive, synchronous when
+# a reset port reaches the data inputs
+proc reset_kind {inst} {
+  foreach name {RESET_B SET_B} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && ([$iterm getNet] eq "NULL" || ![tied_high [$iterm getNet]])} {
+      return [list asynchronous $name]
+    }
+  }
+  set data {}
+  foreach iterm [signal_inputs $inst] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "CLOCK" && [$mterm getName] ni {CLK SCD SCE RESET_B SET_B}} {
+      lappend data [$iterm getNet]
+    }
+  }
+  foreach source [fanin $data] {
+    if {[lindex $source 0] eq "port" && [lindex $source 1] in $::reset_ports} {
+      return [list synchronous [lindex $source 1]]
+    }
+  }
+  return none
+}
+
+set macro_insts [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macro_insts [$inst getName] $inst
+  }
+}
+if {[dict size $macro_insts] == 0} {
+  miss "no macro found for the pin register listing"
+}
+
+set kinds  [dict create]
+set drives [dict create]
+set table  {}
+foreach name [lsort [dict keys $macro_insts]] {
+  set inst [dict get $macro_insts $name]
+  set groups [dict create]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    regsub {\[\d+\]$} [$mterm getName] {} group
+    dict lappend groups $group [$iterm getNet]
+  }
+  if {[dict size $groups] == 0} {
+    miss "macro [$inst getName] has no input pins"
+  }
+  foreach group [lsort [dict keys $groups]] {
+    set count [dict create none 0 synchronous 0 asynchronous 0]
+    set others {}
+    foreach source [fanin [dict get $groups $group]] {
+      lassign $source type object
+      if {$type ne "register"} {
+        lappend others "$type $object"
+        if {$type ni {port tie}} {
+          miss "pin group $group of [$inst getName] is driven from $type $object"
+        }
+        continue
+      }
+      if {![dict exists $kinds $object]} {
+        dict set kinds $object [reset_kind $object]
+      }
+      dict incr count [lindex [dict get $kinds $object] 0]
+      dict lappend drives $object "[$inst getName] $group"
+    }
+    set registers [expr {[dict get $count none] + [dict get $count synchronous] + [dict get $count asynchronous]}]
+    if {$registers == 0 && [lsearch -glob $others port*] < 0 && [lsearch -glob $others tie*] < 0} {
+      miss "pin group $group of [$inst getName] has no source"
+    }
+    lappend table [list [$inst getName] $group $registers {*}[dict values $count] [lsort -unique $others]]
+  }
+}
+
+puts [format "note  %-22s %-7s %9s %6s %6s %6s  %s" macro pins registers none sync async "other sources"]
+foreach row $table {
+  lassign $row macro group registers none sync async others
+  if {[llength $others] == 0} {
+    set others -
+  }
+  puts [format "note  %-22s %-7s %9d %6d %6d %6d  %s" $macro $group $registers $none $sync $async [join $others {, }]]
+}
+
+set totals [dict create none 0 synchronous 0 asynchronous 0]
+dict for {register kind} $kinds {
+  dict incr totals [lindex $kind 0]
+  if {[lindex $kind 0] eq "asynchronous"} {
+    set pin [$register findITerm [lindex $kind 1]]
+    set net [$pin getNet]
+    miss [format "register %s (%s) drives %s and is reset asynchronously on %s from net %s" \
+      [$register getName] [[$register getMaster] getName] [join [dict get $drives $register] {, }] \
+      [lindex $kind 1] [expr {$net eq "NULL" ? "(open)" : [$net getName]}]]
+  }
+}
+if {[dict size $kinds] == 0} {
+  miss "no register drives a macro input"
+}
+summary $start [format "%d registers drive macro inputs: %d without reset, %d with a synchronous reset, %d asynchronous" \
+  [dict size $kinds] [dict get $totals none] [dict get $totals synchronous] [dict get $totals asynchronous]]
+
+# ------------------------------------------------------------------------------
 # Layers
 # ------------------------------------------------------------------------------
 

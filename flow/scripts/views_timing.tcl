@@ -22,8 +22,10 @@ read_spef $::env(SPEF_FILE)
 # Functional mode
 # ------------------------------------------------------------------------------
 
+# The model's own SDC leaves out cfg_clk and s_axil_aclk, which start inside
+# the block and on an output, so that the writer keeps the AXI4-Lite arcs.
 set ::clock_tree_built 1
-read_sdc $::env(REPORT_SDC)
+read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
 
 report_worst_slack -max
