@@ -166,3 +166,4 @@ clean-layout:
 	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.stamp $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 
 FORCE:
+include eco/eco.mk

@@ -257,7 +257,7 @@ or aborts. The three pass figures are 0 until the first frame completes.
 ``ZONE`` resets to first row 0 and row count 48. The frame uses first row
 F = min(first, 47) and row count N = min(max(count, 1), 48 - F), so every
 frame has at least one row. Bits 21:16 are reserved and read 0 in this
-revision.
+revision. The zone-width revision gives them a meaning (section 9).
 
 5.2 Table layout
 ----------------
@@ -370,3 +370,92 @@ With ``test_mode`` at 1, ``s_axil_aclk`` and the AXI4-Lite clock equal
 enables every clock gate and shifts the eight scan chains. Each chain holds
 registers of one clock domain only. The chains are listed in the
 specification, section on test.
+
+9 Zone-width revision
+=====================
+
+The zone-width revision masks the columns of the zone from a programmed
+width on. It is made as a functional ECO of the base revision and has the
+same ports, clocks and register map. Sections 1 to 8 hold for it except where
+this section says otherwise. At the reset width of 0 its ports behave as
+those of the base revision, cycle for cycle.
+
+9.1 Register field
+------------------
+
+The revision adds one field to ``ZONE``, as listed below. The field resets
+to 0 with the core reset, like the other ``ZONE`` fields, and reads back as
+written. ``ID`` is the same in both revisions, so software that needs to
+know the revision writes a width and reads it back.
+
+.. table::
+
+   ===============  ==========  =====  ======================================
+   Bits             Field       Reset  Content
+   ===============  ==========  =====  ======================================
+   [5:0]            first row   0      as in section 5.1
+   [13:8]           row count   48     as in section 5.1
+   [21:16]          width       0      image columns, W in the table below
+   ===============  ==========  =====  ======================================
+
+The width W selects the columns of the image as follows.
+
+.. table::
+
+   ============  ===============  ============  =========================
+   W             Columns sent     Beats a row   Beats a frame of N rows
+   ============  ===============  ============  =========================
+   0             0 to 31          32            32 N
+   1 to 31       0 to W - 1       W             W N
+   32 to 63      0 to 31          32            32 N
+   ============  ===============  ============  =========================
+
+9.2 Frame with a width
+----------------------
+
+The width is copied with the other ``ZONE`` fields on the beat that starts
+a frame, and the copy holds for the whole frame. A width written during a
+frame therefore takes effect at the next frame.
+
+The image is sent in raster order over the columns sent. ``m_img_tlast`` is 1
+on the last of them in every row (column W - 1, or 31 at the full width), and
+``m_img_tuser`` is 1 on the first beat of the frame, column 0 of the zone's
+first row.
+
+The amplitude pass covers all 32 columns and is unchanged. In the coherence
+pass a lane whose column is W or more starts every step with nothing
+pending, so it is never counted and never causes a refetch. The window rule
+of section 3.4 applies to the other lanes unchanged, and a step in which no
+lane of any bank is pending takes one fetch cycle. A zone of R rows still
+takes R x (32 / ``LANES``) x 64 fetch cycles plus the refetches of its
+unmasked lanes, and ``COH_CYCLES`` and ``REFETCHES`` report these.
+
+A lane group whose columns all lie at W or beyond (at 16 lanes, columns 16
+to 31 for W from 1 to 16) still runs its 64 fetch cycles, never refetches,
+takes and returns its image FIFO entries, and sends no beat.
+
+The frame ends as in section 4, when the coherence pass has ended and the
+last beat has been taken. Beats of masked columns are not waited for, but
+the fetch cycles of masked lanes are, so ``FRAMES``, ``STATUS.busy`` and the
+pass figures can change up to one lane group's pass and output after the
+last beat of a narrow frame.
+
+9.3 Width changes and extremes
+------------------------------
+
+The cases below follow from the copy at the frame's start and from the
+frame's end being set by the passes rather than by a count of beats.
+
+.. table::
+
+   ===================================================  =================================================
+   Case                                                 Outcome
+   ===================================================  =================================================
+   width written during a frame                         the frame keeps the width of its start, and no
+                                                        lane of it is left short of pairs
+   width 0, or 32 to 63                                 full zone, the base revision's image and timing
+   width 1                                              one beat a row, each with ``m_img_tlast`` and
+                                                        the first also with ``m_img_tuser``
+   width written with the other ``ZONE`` fields         one write sets all three, each copied at the
+                                                        next frame's start
+   ===================================================  =================================================

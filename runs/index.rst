@@ -24,9 +24,11 @@ T01 and the kit's KLayout deck from R01 on.
    P06    placement of the frozen RTL       placement    +0.14    0.00     +0.07    0         n/a    506,626 um2
    C01    clock trees from the pins         clock tree   see C01  see C01  n/a      n/a       n/a    n/a
    R01    first full pass and sign-off      sign-off     -1.46    -24.24   -0.30    0         0      586,688 um2
+   E01    zone-width revision, RTL only     synthesis    n/a      n/a      n/a      n/a       n/a    331,474 um2
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
-The bench, coverage and mutant checks are recorded in B01. From R01 on the
+The bench, coverage and mutant checks are recorded in B01, and the zone-width
+revision's patches, bench and synthesis in E01. From R01 on the
 figures are the sign-off command's, with extracted parasitics, and the hold
 column is the fast corner's; R01 also misses hold by 0.83 ns at the slow
 corner. The main figures of R01 stand in ``signoff.csv``.
