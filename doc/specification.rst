@@ -233,24 +233,58 @@ seven cycles into a reset from an unknown power-up state too.
 2.3 Clock trees
 ---------------
 
-Each clock pin on the top edge feeds a trunk of ``clkbuf_16`` buffers, one
-every 450 um, that runs along the top edge, down the nearest column clear of
-every macro, and across to the centre of its sinks. The ``core_clk`` trunk
-ends at the elbow cluster and the ``acq_clk`` trunk at the FIFO's write side
-by the notch corner. The tool's tree is built below each trunk end and below
-every clock gate, without the tool's insertion delays, and every clock wire
-longer than 400 um is then buffered. The 20 SRAM clock pins are taken off the tree before it is built and
-each gets a buffer of its own beside the pin, fed from the net above the
+The trees are built by the flow's own script, not by the tool's tree
+builder, which gave branches 12 levels deep and 10 ns of insertion delay on
+this die. A buffer stage of ``clkbuf_16`` at ss costs about 0.30 ns with no
+load and 1.2 ns more for each pF, and a clock wire on met3 carries 0.215 pF
+per mm, so the tree is planned to spend its delay on few, well-loaded stages.
+
+Each clock pin on the top edge drives a ``clkbuf_16`` beside the pin, and a
+trunk of ``clkbuf_16`` buffers, one every 1000 um at most, runs along the top
+edge, down the nearest column clear of every macro and across to the centre
+of the clock's sinks. For ``core_clk`` that is 1.7 mm and three buffers, about
+1.6 ns at ss, and for ``acq_clk`` 2.4 mm and four buffers.
+
+Below the trunk end, and below every clock gate, the sinks are split in
+halves along the longer side of their box until each group holds about 16.
+Every leaf group therefore lies at the same depth, and its buffer sits at
+the centre of its sinks. A leaf whose net would exceed 0.14 pF is halved
+again and one over 0.07 pF gets a ``clkbuf_16`` in place of the
+``clkbuf_8``, so that the clock-pin slew stays within 150 ps at tt. A level
+above the leaves gets buffers when most of its nets would otherwise load a
+buffer past 0.35 pF, the same levels on every branch, and a node whose own
+net would still exceed that gets one buffer for each half. The branch
+delays thus match by structure, and delay buffers pad only what is left.
+
+Clock gates are sinks of the tree above them. A gate whose registers arrive
+late moves to the tree buffer, within 1000 um, whose input arrives that much
+earlier, and an early leaf or gate then gets up to two ``clkbuf_2`` delay
+buffers. The target is the median arrival of the registers on free
+branches, and the divider's gate is balanced against that of ``core_clk``.
+The 20 SRAM clock pins are taken off the clock net before the tree is built,
+and each gets a buffer of its own beside the pin, fed from the net above the
 nearest leaf buffer, so that the pin sits at the depth of the registers
-around it, its port registers among them. Each clock gate whose registers
-arrive late is then moved up its own branch, within 300 um, to the buffer
-whose output arrives that much earlier, and in a second pass each early
-leaf gets up to two delay buffers. The target is the mean arrival of the
-registers on free branches, and the divider's gate is balanced against that
-of ``core_clk``. ``s_axil_aclk`` is removed before the tree is
-built, because a second clock on the net of ``cfg_clk`` stops the tree
-builder, and returns with the constraints, which are read again after the
-tree so that the port delays count from the registers' mean arrival.
+around it, its port registers among them.
+
+The targets at ss, with placement parasitics, are given below. Port
+registers must lie within 0.5 ns of their mean on ``core_clk`` (macros
+present) and within 0.75 ns on ``acq_clk``, which are the specification's
+limits.
+
+.. table::
+
+   ============  ==================  ===========  ======================
+   Clock         Insertion delay     Skew         Registers
+   ============  ==================  ===========  ======================
+   ``core_clk``  5.5 ns at most      1.2 ns       7,447 and 20 SRAM pins
+   ``cfg_clk``   within 0.3 ns of    0.3 ns       118
+                 ``core_clk``
+   ``acq_clk``   3.5 ns at most      0.6 ns       556
+   ============  ==================  ===========  ======================
+
+``s_axil_aclk`` is removed while the trees are built and returns with the
+constraints, which are read again after the trees so that the port delays
+count from the registers' mean arrival.
 
 3 Test
 ======

@@ -138,15 +138,19 @@ proc build_trunk {port_name} {
   return [$feed getName]
 }
 
-set tree_roots [list [build_trunk core_clk] [build_trunk acq_clk]]
+set trunk_ends [list [build_trunk core_clk] [build_trunk acq_clk]]
 
-# Every gated branch gets a tree of its own below its gate
+# Every gated branch gets a tree of its own below its gate, built first, so
+# that the gate can join the tree above it as many levels up as its own
+# branch is deep.
+set tree_roots {}
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
   if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
     lappend tree_roots [[$gated getNet] getName]
   }
 }
+lappend tree_roots {*}$trunk_ends
 
 # ------------------------------------------------------------------------------
 # Trees
@@ -242,7 +246,8 @@ proc leaf_load {sinks} {
 
 # A leaf group whose net would be too slow for the clock-pin slew limit is
 # halved again, and a heavy one gets the larger buffer.
-proc place_leaf {sinks feed name} {
+proc place_leaf {sinks feeds name} {
+  set feed [lindex $feeds 0]
   set load [leaf_load $sinks]
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
@@ -251,28 +256,29 @@ proc place_leaf {sinks feed name} {
   if {$load > $::env(CTS_LEAF_SPLIT) && [llength $sinks] > 1} {
     set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
     set half [expr {[llength $sorted] / 2}]
-    place_leaf [lrange $sorted 0 [expr {$half - 1}]] $feed ${name}_a
-    place_leaf [lrange $sorted $half end] $feed ${name}_b
+    place_leaf [lrange $sorted 0 [expr {$half - 1}]] $feeds ${name}_a
+    place_leaf [lrange $sorted $half end] $feeds ${name}_b
     return
   }
   set master [expr {$load > $::env(CTS_LEAF_LOAD) ? $::env(CTS_ROOT_BUFFER) : $::env(CTS_LEAF_BUFFER)}]
   set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]
   set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]
   set output [place_buffer $master $name $feed $x $y]
+  set feeds [linsert $feeds 0 $output]
   foreach sink $sinks {
-    set iterm [lindex $sink 0]
+    lassign $sink iterm x y lift
     $iterm disconnect
-    $iterm connect $output
+    $iterm connect [lindex $feeds [expr {min($lift, [llength $feeds] - 1)}]]
   }
 }
 
 # A node whose net would load its buffer past CTS_NET_LOAD gets one buffer
 # for each half.
-proc connect_node {id feed tree buffered} {
+proc connect_node {id feeds tree buffered} {
   set height $::tree_height($id)
   set name clktree_${tree}_$id
   if {$height == 0} {
-    place_leaf $::tree_sinks($id) $feed $name
+    place_leaf $::tree_sinks($id) $feeds $name
     return
   }
   if {[lindex $buffered $height]} {
@@ -282,15 +288,16 @@ proc connect_node {id feed tree buffered} {
     }
     if {[net_load $id $lower] > $::env(CTS_NET_LOAD)} {
       foreach child $::tree_children($id) suffix {a b} {
-        set output [place_buffer $::env(CTS_ROOT_BUFFER) ${name}_$suffix $feed {*}$::tree_location($id)]
-        connect_node $child $output $tree $buffered
+        set output [place_buffer $::env(CTS_ROOT_BUFFER) ${name}_$suffix [lindex $feeds 0] {*}$::tree_location($id)]
+        connect_node $child [linsert $feeds 0 $output] $tree $buffered
       }
       return
     }
-    set feed [place_buffer $::env(CTS_ROOT_BUFFER) $name $feed {*}$::tree_location($id)]
+    set output [place_buffer $::env(CTS_ROOT_BUFFER) $name [lindex $feeds 0] {*}$::tree_location($id)]
+    set feeds [linsert $feeds 0 $output]
   }
   foreach child $::tree_children($id) {
-    connect_node $child $feed $tree $buffered
+    connect_node $child $feeds $tree $buffered
   }
 }
 
@@ -329,12 +336,15 @@ proc build_tree {net_name tree} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lassign [box_microns [[$iterm getInst] getBBox]] x1 y1 x2 y2
-      lappend sinks [list $iterm [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+      set inst [$iterm getInst]
+      lassign [box_microns [$inst getBBox]] x1 y1 x2 y2
+      set lift [expr {[info exists ::gate_lift([$inst getName])] ? $::gate_lift([$inst getName]) : 0}]
+      lappend sinks [list $iterm [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] $lift]
     }
   }
   set count [llength $sinks]
   set depth [expr {$count > 0 ? max(0, int(round(log(double($count) / $::env(CTS_LEAF_SIZE)) / log(2.0)))) : 0}]
+  set ::tree_levels($net_name) 0
   if {$depth == 0} {
     puts [format "Tree %3d %-48s %5d sinks, driven directly" $tree $net_name $count]
     return
@@ -363,14 +373,26 @@ proc build_tree {net_name tree} {
   }
   set levels [tcl::mathop::+ {*}$buffered]
   set ::tree_buffers 0
-  connect_node $root $net $tree $buffered
+  set ::tree_levels($net_name) $levels
+  connect_node $root [list $net] $tree $buffered
   puts [format "Tree %3d %-48s %5d sinks, %d levels of %d, %d buffers" $tree $net_name $count \
     $levels [expr {$depth + 1}] $::tree_buffers]
 }
 
 set tree_node 0
 set tree_index 0
+# A gate and its own branch take CTS_GATE_DELAY and CTS_STAGE_DELAY a level
+# at ss, so the gate is fed that many stages above the leaves.
 foreach net_name $tree_roots {
+  if {$net_name in $trunk_ends} {
+    foreach inst [$block getInsts] {
+      set gated [$inst findITerm GCLK]
+      if {$gated ne "NULL" && [$gated getNet] ne "NULL" && [info exists tree_levels([[$gated getNet] getName])]} {
+        set delay [expr {$::env(CTS_GATE_DELAY) + $tree_levels([[$gated getNet] getName]) * $::env(CTS_STAGE_DELAY)}]
+        set gate_lift([$inst getName]) [expr {int(round($delay / $::env(CTS_STAGE_DELAY)))}]
+      }
+    }
+  }
   build_tree $net_name [incr tree_index]
 }
 
@@ -586,12 +608,14 @@ proc report_spread {title groups} {
   }
 }
 
-# A late gate moves to the tree buffer, on its own branch or another
-# within reach, whose input arrives that much earlier, with one gate a
-# buffer in each pass. From the second pass on, an early leaf gets delay
+# A late gate moves up its own branch, within reach, to the tree buffer
+# whose input arrives that much earlier, with one gate a buffer in each
+# pass. Delay buffers are never taken, and a gate moved to another branch
+# loaded that branch's upper nets so much that its registers came 2 ns late. From the second pass on, an early leaf gets delay
 # buffers in front of it. A leaf below one that moved in the same pass waits
-# for the next. The target is a quantile of the arrivals on free branches,
-# and for cfg_clk, which has none, that of core_clk. Leaf buffers moved as
+# for the next. The target is a quantile of the arrivals of every register
+# of the clock (of the free branches alone without CTS_BALANCE_ALL), and
+# cfg_clk takes that of core_clk. Leaf buffers moved as
 # well loaded the upper nets so much that the latest register went from
 # 8.1 to 8.3 ns, so by default only the gates move.
 set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
@@ -600,19 +624,6 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
   set groups [leaf_drivers]
   report_spread "pass $pass" $groups
 
-  # Buffers that a late gate may move to: any on the free part of its
-  # clock's tree, with the arrival at their input
-  set sources [dict create core_clk {} acq_clk {}]
-  foreach inst [$block getInsts] {
-    if {[is_buffer $inst] && [[$inst findITerm A] getNet] ne "NULL" &&
-        [[[$inst findITerm A] getNet] getSigType] eq "CLOCK"} {
-      set root [tree_root $inst]
-      if {[dict exists $sources $root]} {
-        lassign [box_microns [$inst getBBox]] ux uy
-        dict lappend sources $root [list $inst [arrival [sta::find_pin [$inst getName]/A]] $ux $uy]
-      }
-    }
-  }
   set moved {}
   set used {}
   set raised 0
@@ -621,11 +632,11 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
   dict for {clock leaves} $groups {
     set times {}
     dict for {leaf values} $leaves {
-      if {![is_clock_gate [[$block findInst $leaf] getMaster]]} {
+      if {$::env(CTS_BALANCE_ALL) || ![is_clock_gate [[$block findInst $leaf] getMaster]]} {
         lappend times {*}$values
       }
     }
-    if {[llength $times] > 0} {
+    if {[llength $times] > 0 && ($clock ne "cfg_clk" || !$::env(CTS_BALANCE_ALL))} {
       set times [lsort -real $times]
       dict set targets $clock [lindex $times [expr {int($::env(CTS_BALANCE_QUANTILE) * ([llength $times] - 1))}]]
     }
@@ -658,20 +669,20 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
         set wanted [expr {$input_time - $error}]
         set best ""
         set best_error $error
-        set root [driver [$input getNet]]
-        set root [expr {$root ne "" && [is_buffer $root] ? [tree_root $root] : ""}]
+        set buffer [driver [$input getNet]]
         lassign [box_microns [$leaf getBBox]] lx1 ly1 lx2 ly2
-        foreach candidate [expr {[dict exists $sources $root] ? [dict get $sources $root] : {}}] {
-          lassign $candidate buffer time ux uy
-          if {$time eq "" || [$buffer getName] in $used} {
-            continue
+        while {$buffer ne "" && [is_buffer $buffer]} {
+          set master [[$buffer getMaster] getName]
+          if {$master ne $::env(CTS_DELAY_BUFFER) && [$buffer getName] ni $used} {
+            set miss [expr {abs([arrival [sta::find_pin [$buffer getName]/A]] - $wanted)}]
+            lassign [box_microns [$buffer getBBox]] ux uy
+            set reach [expr {abs($ux - $lx1) + abs($uy - $ly1)}]
+            if {$miss < $best_error && $reach <= $::env(CTS_RAISE_REACH)} {
+              set best $buffer
+              set best_error $miss
+            }
           }
-          set miss [expr {abs($time - $wanted)}]
-          set reach [expr {abs($ux - $lx1) + abs($uy - $ly1)}]
-          if {$miss < $best_error && $reach <= $::env(CTS_RAISE_REACH)} {
-            set best $buffer
-            set best_error $miss
-          }
+          set buffer [driver [[$buffer findITerm A] getNet]]
         }
         if {$best ne ""} {
           $input disconnect
