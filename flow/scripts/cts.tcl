@@ -371,6 +371,18 @@ proc build_tree {net_name tree} {
       set last [expr {$height - 1}]
     }
   }
+  # A clock gate drives no more than one buffer, since its output is far
+  # weaker than a clkbuf_16 and its whole branch took a 2.3 ns edge at
+  # global route.
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach pattern $::env(CLOCK_GATE_CELLS) {
+        if {[string match $pattern [[[$iterm getInst] getMaster] getName]]} {
+          lset buffered $depth 1
+        }
+      }
+    }
+  }
   set levels [tcl::mathop::+ {*}$buffered]
   set ::tree_buffers 0
   set ::tree_levels($net_name) $levels

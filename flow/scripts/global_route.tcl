@@ -57,11 +57,18 @@ global_route -verbose -congestion_report_file $::env(BUILD_DIR)/reports/congesti
 # Antennas
 # ------------------------------------------------------------------------------
 
-# The slews that the jumpers and the second route leave are repaired on the
-# routed database (route_setup.tcl). Repaired here, after the diodes went
-# in, the parasitics were left inconsistent (EST-0104).
 repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
   -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+
+# The second route and the diodes left 1,422 pins over the slew limit, on
+# long nets with diodes along them, so the design rules are repaired again
+# and only the nets that change are routed again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 check_antennas -report_file $::env(BUILD_DIR)/reports/antennas_route.rpt
 
