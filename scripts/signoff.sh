@@ -43,6 +43,7 @@ step signoff  signoff run signoff/nakusp_tfm.toml -j "${SIGNOFF_CORES:-$(nproc)}
 # Own checks on the routed database and its netlist
 step floorplan make check-floorplan PLACED_DB="$final"
 step clocks   make clock-report CLOCK_STAGE=final
+step pins     make macro-pin-report
 step scan-sim env PLACED_DB="$final" scripts/scan_shift_sim.sh
 step reset-x  env PLACED_DB="$final" scripts/reset_xsim.sh
 
