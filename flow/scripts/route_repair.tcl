@@ -52,10 +52,26 @@ if {$repair_corner eq "fast"} {
     -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
 }
 
+# Cells that the repair left as they were are locked while the new and
+# resized ones are legalized, so that only their own nets need new wires.
+# Moving the neighbours too put 1,641 nets back through the router and took
+# its first pass to 44,581 violations.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::env(TIE_CELL_PADDING) \
   -right $::env(TIE_CELL_PADDING)
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Nets on a new, moved or resized cell lose their wires and are routed again.
 set touched [dict create]
