@@ -119,11 +119,9 @@ clock-report: $(BUILD_DIR)/$(CLOCK_STAGE).odb scripts/report_clock_groups.tcl
 	mv $(BUILD_DIR)/reports/clocks_$(CLOCK_STAGE).txt.part $(BUILD_DIR)/reports/clocks_$(CLOCK_STAGE).txt
 	grep -A16 '^== Clock groups' $(BUILD_DIR)/reports/clocks_$(CLOCK_STAGE).txt
 
-# The SRAM pin limit is the one that flow/scripts/make_views.py writes into
-# the flow's copy of the SRAM view.
 macro-pin-report: $(FINAL_DB) $(SPEF_VIEW) scripts/report_macro_pins.tcl
 	@mkdir -p $(BUILD_DIR)/reports
-	PINS_STAGE=final SPEF_FILE=$(SPEF_VIEW) SRAM_PIN_SLEW=0.15 $(OPENROAD) -no_init -no_splash -exit \
+	PINS_STAGE=final SPEF_FILE=$(SPEF_VIEW) SRAM_PIN_SLEW=$(SRAM_PIN_SLEW) $(OPENROAD) -no_init -no_splash -exit \
 	  scripts/report_macro_pins.tcl > $(BUILD_DIR)/reports/macro_pins.log 2>&1
 	grep -A12 '^== SRAM pin slew' $(BUILD_DIR)/reports/macro_pins.log | tee $(BUILD_DIR)/reports/macro_pins.txt
 

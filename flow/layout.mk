@@ -218,11 +218,16 @@ HOLD_SETTINGS = HOLD_MARGIN MAX_BUFFER_PERCENT PLACE_PADDING TIE_CELL_PADDING
 # its clock trunks and hold buffers overflowed by 857 at the edges of the
 # upper sign banks and in the centre arm between them.
 export ROUTE_ADJUSTMENTS  = 0.3 0.25 0.1 0.1
+
+# A buf_8 at ss into 0.05 pF with a 0.22 ns input edge gives 0.144 ns, so
+# each SRAM address and mask pin is held to 0.15 ns behind one.
+export SRAM_PIN_BUFFER    = sky130_fd_sc_hd__buf_8
+export SRAM_PIN_SLEW      = 0.15
 export DIODE_CELL         = sky130_fd_sc_hd__diode_2
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN     = 30
 
-GLOBAL_ROUTE_SETTINGS = ROUTE_ADJUSTMENTS DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN \
+GLOBAL_ROUTE_SETTINGS = ROUTE_ADJUSTMENTS SRAM_PIN_BUFFER SRAM_PIN_SLEW MACRO_HALO PORT_GAP DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN \
                         SETUP_MARGIN HOLD_MARGIN MAX_BUFFER_PERCENT PLACE_PADDING TIE_CELL_PADDING
 
 # ------------------------------------------------------------------------------

@@ -18,7 +18,7 @@ report_worst_slack -max
 
 # The SRAM has a typical view only, so its input pin capacitance and the
 # slews below are estimates at ss.
-puts "== SRAM pin slew at ss (ns), limit $::env(SRAM_PIN_SLEW) in the flow's view"
+puts "== SRAM pin slew at ss (ns), limit $::env(SRAM_PIN_SLEW) ns"
 puts [format "%-40s %6s %6s %6s" Macro addr0 addr1 wmask0]
 set misses 0
 foreach macro [lsort [lmap inst [macros] {$inst getName}]] {

@@ -16,6 +16,65 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::env(TIE_CELL_PAD
   -right $::env(TIE_CELL_PADDING)
 
 # ------------------------------------------------------------------------------
+# SRAM address and mask pins
+# ------------------------------------------------------------------------------
+
+# The kit's view limits addr0, addr1 and wmask0 to 0.04 ns, which no cell
+# meets at ss, and the flow's view drops it. Each of these pins whose edge is
+# slower than SRAM_PIN_SLEW gets a buffer of its own beside it, which
+# meets the limit at ss, held against later repairs. The limit went into the
+# flow's view at first, and the placer's virtual repairs then gave a
+# placement with four times the slew misses.
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set pin_buffer [[ord::get_db] findMaster $::env(SRAM_PIN_BUFFER)]
+set away [expr {$::env(MACRO_HALO) + $::env(PORT_GAP)}]
+set pin_buffers {}
+foreach macro [macros] {
+  lassign [box_microns [$macro getBBox]] mx1 my1 mx2 my2
+  foreach iterm [$macro getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {![regexp {^(addr0|addr1|wmask0)\[} $pin_name] || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set slew [get_property [get_pins [$macro getName]/$pin_name] slew_max]
+    if {$slew <= $::env(SRAM_PIN_SLEW)} {
+      continue
+    }
+    lassign [box_microns [$iterm getBBox]] px1 py1 px2 py2
+    set px [expr {($px1 + $px2) / 2.0}]
+    set py [expr {($py1 + $py2) / 2.0}]
+    set sides [dict create bottom [expr {$py - $my1}] top [expr {$my2 - $py}] \
+                           left [expr {$px - $mx1}] right [expr {$mx2 - $px}]]
+    switch [lindex [lsort -stride 2 -index 1 -real $sides] 0] {
+      bottom { set location [list $px [expr {$my1 - $away}]] }
+      top    { set location [list $px [expr {$my2 + $away}]] }
+      left   { set location [list [expr {$mx1 - $away}] $py] }
+      right  { set location [list [expr {$mx2 + $away}] $py] }
+    }
+    set name [string map {. _ / _ [ _ ] _} "[$macro getName]_$pin_name"]
+    set buffer [odb::dbInst_create $block $pin_buffer pinbuf_$name]
+    set output [odb::dbNet_create $block pinnet_$name]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $iterm connect $output
+    $buffer setLocation [ord::microns_to_dbu [lindex $location 0]] [ord::microns_to_dbu [lindex $location 1]]
+    $buffer setPlacementStatus PLACED
+    lappend pin_buffers [$buffer getName]
+  }
+}
+puts "SRAM pin buffers: [llength $pin_buffers]"
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::env(TIE_CELL_PADDING) \
+  -right $::env(TIE_CELL_PADDING)
+detailed_placement
+if {[llength $pin_buffers] > 0} {
+  set_dont_touch [get_cells $pin_buffers]
+}
+
+# ------------------------------------------------------------------------------
 # Layer adjustments
 # ------------------------------------------------------------------------------
 

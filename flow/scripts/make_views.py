@@ -11,7 +11,6 @@ import sys
 MACRO       = "sky130_sram_2kbyte_1rw1r_32x512_8"
 INPUT_PINS  = 59
 SLEW_LIMITS = 3
-PIN_SLEW_NS = 0.15
 
 
 def read(path):
@@ -28,13 +27,12 @@ def main(folder):
     views = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_sram_macros")
     os.makedirs(folder, exist_ok=True)
 
-    # Liberty with a pin slew limit that a cell can meet
+    # Liberty without the pin slew limit
     # The 0.04 ns max_transition on addr0, addr1 and wmask0 is the edge of the
     # characterization table, and no cell meets it at the slow corner. The
-    # flow holds those pins to what a buf_8 beside the pin gives at ss.
+    # SDC sets a limit on those pins instead.
     liberty = read(os.path.join(views, "lib", f"{MACRO}_TT_1p8V_25C.lib"))
-    liberty, count = re.subn(r"(\n[ \t]*max_transition[ \t]*:[ \t]*)0\.04([ \t]*;[ \t]*)(?=\n)",
-                             rf"\g<1>{PIN_SLEW_NS}\g<2>", liberty)
+    liberty, count = re.subn(r"\n[ \t]*max_transition[ \t]*:[ \t]*0\.04[ \t]*;[ \t]*(?=\n)", "", liberty)
     if count != SLEW_LIMITS:
         sys.exit(f"make_views: expected {SLEW_LIMITS} slew limits in the SRAM Liberty, found {count}")
     write(os.path.join(folder, f"{MACRO}_TT_1p8V_25C.lib"), liberty)
