@@ -13,6 +13,27 @@ if {![grt::have_routes]} {
 }
 
 # ------------------------------------------------------------------------------
+# Design rules after the diodes
+# ------------------------------------------------------------------------------
+
+# The second route and the diodes left 1,422 pins over the slew limit, on
+# long nets with diodes along them, so the design rules are repaired again
+# and only the nets that change are routed again. In the global-route
+# session itself the estimate after the diodes stops with EST-0104.
+estimate_parasitics -global_routing
+puts "Slew violations before repair  [sta::max_slew_violation_count]"
+global_route -start_incremental
+repair_design
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::env(TIE_CELL_PADDING) \
+  -right $::env(TIE_CELL_PADDING)
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+puts "Slew violations after repair   [sta::max_slew_violation_count]"
+
+# ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 

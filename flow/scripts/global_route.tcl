@@ -20,12 +20,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::env(TIE_CELL_PAD
 # ------------------------------------------------------------------------------
 
 # The kit's view limits addr0, addr1 and wmask0 to 0.04 ns, which no cell
-# meets at ss, and the flow's view drops it. Each of these pins whose edge is
-# slower than SRAM_PIN_SLEW gets a buffer of its own beside it, which
-# meets the limit at ss, held against later repairs. The limit went into the
-# flow's view at first, and the placer's virtual repairs then gave a
-# placement with four times the slew misses.
-estimate_parasitics -placement
+# meets at ss, and the flow's view drops it. Each of these pins gets a
+# buffer of its own beside it, which holds it to SRAM_PIN_SLEW at ss, kept
+# against later repairs. The limit went into the flow's view at first, and
+# the placer's virtual repairs then gave a placement with four times the
+# slew misses. The pins are buffered without a timing query, because
+# parasitics estimated before these edits stopped the later repairs
+# (EST-0104).
 set block [ord::get_db_block]
 set pin_buffer [[ord::get_db] findMaster $::env(SRAM_PIN_BUFFER)]
 set away [expr {$::env(MACRO_HALO) + $::env(PORT_GAP)}]
@@ -38,8 +39,13 @@ foreach macro [macros] {
     if {![regexp {^(addr0|addr1|wmask0)\[} $pin_name] || $net eq "NULL" || [$net isSpecial]} {
       continue
     }
-    set slew [get_property [get_pins [$macro getName]/$pin_name] slew_max]
-    if {$slew <= $::env(SRAM_PIN_SLEW)} {
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+        set tied 1
+      }
+    }
+    if {$tied} {
       continue
     }
     lassign [box_microns [$iterm getBBox]] px1 py1 px2 py2
@@ -118,16 +124,6 @@ global_route -verbose -congestion_report_file $::env(BUILD_DIR)/reports/congesti
 
 repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
   -ratio_margin $::env(ANTENNA_MARGIN)
-check_placement -verbose
-
-# The second route and the diodes left 1,422 pins over the slew limit, on
-# long nets with diodes along them, so the design rules are repaired again
-# and only the nets that change are routed again.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-detailed_placement
-global_route -end_incremental
 check_placement -verbose
 check_antennas -report_file $::env(BUILD_DIR)/reports/antennas_route.rpt
 
