@@ -74,9 +74,9 @@ The findings of the first review are listed below.
      - SRAM address and mask pins allow 40 ps of slew, which no cell meets
        at the slow corner, so repair stops.
      - high
-     - A strong buffer at each pin, an SDC transition limit, the pins
-       listed as macro pins, and a run-time copy of the view without the
-       limit for repair.
+     - A ``buf_8`` beside each pin, which holds it to 0.15 ns at ss, an
+       SDC transition limit, the pins listed as macro pins, and a run-time
+       copy of the view without the limit for repair.
      - Electrical check of sign-off run R01: the SRAM pins are listed as
        macro pins and held to the SDC's 0.75 ns; the check fails on
        2,402 other pins over that limit (listed in the pending file).
@@ -108,15 +108,18 @@ The findings of the first review are listed below.
      - high
      - A frame ends when the pass ends and the image FIFO drains; width is
        shadowed at the frame mark; 0 and 32 or more select the full zone.
-     - Planned for the ECO revision: runs at widths 0, 1, 31, 32, 63 and
-       a write in mid-frame.
+     - ECO revision bench (run E01): widths 0, 1, 15, 16, 17, 31, 32 and
+       63, a width written in mid-frame taking effect at the next frame,
+       and the workload at widths 0 and 17.
    * - R12
      - A reset during a table write clears address flops inside the
        macro's setup window and overwrites another word.
      - medium
      - Registers on macro pins have a synchronous reset or none.
-     - Reset runs during table writes with full read-back; structural
-       listing of the macro pin registers (planned).
+     - Reset runs during table writes with full read-back; the floorplan
+       check lists every register on a macro pin with its reset and fails
+       on an asynchronous one (229 registers on the routed database of
+       R01, none asynchronous).
    * - R13
      - Full frames are too long for the reset matrix, gate simulation and
        mutants.

@@ -62,5 +62,30 @@ pins over the 0.75 ns slew limit after the antenna diodes; a design-rule
 repair with an incremental route cut them to 84, and is now part of the
 global-route stage.
 
-Not yet measured: the trees on extracted parasitics, which the next full
-pass gives, and the fast corner.
+The release pass R02 was started on that committed variant. Its global
+route showed that a gate driving one buffer at the centre of its registers
+still took the delay gate's branch to a 1.9 ns edge after the design-rule
+repair that opens the detailed-route stage, with 74 clock pins over the
+limit. The gate's buffer now sits beside the gate, so that the
+``clkbuf_16`` drives the long wire. On the same placement, after the tree
+and the global-route stage (run at 4 threads on a copy):
+
+.. table::
+
+   ===========================================  ===========  ===========
+   Figure                                       gate buffer  gate buffer
+                                                at centre    at gate
+   ===========================================  ===========  ===========
+   ``core_clk`` registers at ss, placement ns   5.09 - 6.13  4.74 - 5.88
+   ``core_clk`` mean, ns                        5.40         5.08
+   ``cfg_clk`` mean, ns                         5.39         5.08
+   WNS at global route, ss, ns                  -0.34        -0.30
+   hold at global route, ss, ns                 -0.73        -0.14
+   pins over 0.75 ns after the repair that      74           55
+   opens the detailed route
+   worst clock pin slew there, ns               1.90         0.90
+   ===========================================  ===========  ===========
+
+That change landed after R02 had started, so R02 carries the earlier tree.
+Not measured: the trees on extracted parasitics other than in R02, and the
+fast corner.
