@@ -173,3 +173,4 @@ clean-layout:
 
 FORCE:
 include eco/eco.mk
+include scripts/cycles.mk
