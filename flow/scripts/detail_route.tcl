@@ -49,13 +49,16 @@ detailed_route \
 # Antennas
 # ------------------------------------------------------------------------------
 
-# A repair reroutes only the nets it touched.
+# A repair reroutes only the nets it touched. In the release pass R02 this
+# round stalled at 245 violations from its ninth iteration on, at up to
+# three minutes an iteration, so it is bounded, and what it leaves is routed
+# again by the repair round on the routed database.
 if {[check_antennas -report_file $::env(BUILD_DIR)/reports/antennas_detail.rpt]} {
   repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
     -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route \
     -output_drc $::env(BUILD_DIR)/reports/route_drc.rpt \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -droute_end_iter $::env(ROUTE_REROUTE_ITERATIONS) \
     -verbose 1
   check_antennas -report_file $::env(BUILD_DIR)/reports/antennas_detail.rpt
 }

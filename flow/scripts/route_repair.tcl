@@ -99,14 +99,14 @@ global_route -end_incremental
 
 detailed_route \
   -output_drc $::env(BUILD_DIR)/reports/${repair_output}_drc.rpt \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -droute_end_iter $::env(ROUTE_REROUTE_ITERATIONS) \
   -verbose 1
 if {[check_antennas -report_file $::env(BUILD_DIR)/reports/${repair_output}_antennas.rpt]} {
   repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
     -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route \
     -output_drc $::env(BUILD_DIR)/reports/${repair_output}_drc.rpt \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -droute_end_iter $::env(ROUTE_REROUTE_ITERATIONS) \
     -verbose 1
 }
 if {![design_is_routed]} {
