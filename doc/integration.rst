@@ -118,3 +118,32 @@ protected as though each had a gate area of 0.06 um2, which the kit's SRAM
 LEF does not state. The block's input pins carry no diode, so a top-level
 net longer than the antenna rule allows must be protected at the top. Metal
 fill is left to the chip, whose fill sees the neighbours' density.
+
+7 Revisions
+===========
+
+Two revisions of the block are delivered, with the same outline, pins,
+clock tree and constraints. The base revision, ``nakusp_tfm``, keeps bits
+21:16 of ``ZONE`` reserved. The zone-width revision adds the ``width`` field
+there (interface document, section 9). It is a functional change made on the
+base revision's routed database, so its GDS and netlist differ from the
+base's only in the cells of the change, their wires and the nets rerouted
+around them. Software written for the base revision runs unchanged on the
+zone-width revision, because the field resets to 0, which selects the full
+zone.
+
+.. table::
+
+   ===============  ==================================  ====================================
+   Revision         Built by                            Layout and views
+   ===============  ==================================  ====================================
+   base             ``make final``, ``make views``      ``build/nakusp_tfm/``
+   zone width       ``make eco`` on the base database   GDS and database in
+                                                        ``build/nakusp_tfm_eco/``
+   ===============  ==================================  ====================================
+
+The chip takes one of the two GDS files as the block's layout. The pins and
+outline are frozen by the change, so the base revision's LEF abstract serves
+both. The zone-width revision's own timing models, netlist view and SPEF are
+not built yet; the base revision's serve it only as an estimate, since the
+change adds logic on paths from the register block.

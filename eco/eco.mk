@@ -68,3 +68,4 @@ $(ECO_SYNTH_NETLIST): $(ECO_SRC)/patched.stamp eco/design.json flow/config.mk $(
 	mkdir -p $(@D)
 	cp $(ECO_SYNTH_RESULTS)/1_2_yosys.v $@
 	cp $(ECO_SYNTH_REPORTS)/synth_stat.txt $(@D)/synth_stat.txt
+include eco/layout.mk

@@ -1,0 +1,41 @@
+# ==============================================================================
+# layout.mk
+# Zone-width ECO on the routed base database
+# ==============================================================================
+
+ECO_LAYOUT_DIR := build/nakusp_tfm_eco
+
+# The base's final database as make builds it. Another routed database can
+# stand in for trials (make eco ECO_START=build/NAME/final.odb).
+export ECO_START            ?= $(BUILD_DIR)/final.odb
+export ECO_SYNTH             = $(ECO_SYNTH_NETLIST)
+export ECO_CELL_BUDGET       = 300
+export ECO_REPAIR           ?= 0
+export ECO_ROUTE            ?= 1
+export ECO_ROUTE_ITERATIONS  = 20
+export ECO_ANTENNA_ROUNDS    = 2
+
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_patch.py $(STAGE_SCRIPTS)
+
+.PHONY: eco
+
+eco: $(ECO_LAYOUT_DIR)/$(DESIGN).gds
+
+# ------------------------------------------------------------------------------
+# Patch, placement and route
+# ------------------------------------------------------------------------------
+
+$(ECO_LAYOUT_DIR)/final.odb: $(ECO_START) $(ECO_SYNTH) $(ECO_SCRIPTS) $(CONSTRAINTS)
+	@mkdir -p $(ECO_LAYOUT_DIR)/logs $(ECO_LAYOUT_DIR)/reports
+	BUILD_DIR=$(ECO_LAYOUT_DIR) $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco.tcl 2>&1 \
+	  | tee $(ECO_LAYOUT_DIR)/logs/eco.log; \
+	  test $${PIPESTATUS[0]} -eq 0 -a -f $@ -a $@ -nt $(ECO_START)
+	grep -E 'DRT-0195|DRT-0199' $(ECO_LAYOUT_DIR)/logs/eco.log \
+	  > $(ECO_LAYOUT_DIR)/reports/eco_route_iterations.txt || true
+
+# ------------------------------------------------------------------------------
+# Stream
+# ------------------------------------------------------------------------------
+
+$(ECO_LAYOUT_DIR)/$(DESIGN).gds: $(ECO_LAYOUT_DIR)/final.odb flow/scripts/stream.sh
+	flow/scripts/stream.sh $(ECO_LAYOUT_DIR)/final.def $@

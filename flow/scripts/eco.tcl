@@ -1,0 +1,624 @@
+# ==============================================================================
+# eco.tcl
+# Zone-width functional ECO on the routed database
+# ==============================================================================
+
+# One corner is loaded, as in the repair stages on the routed database.
+set session_corners {slow}
+source [file join [file dirname [info script]] open.tcl]
+read_db $::env(ECO_START)
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_constraints
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+proc logic_cells {} {
+  set names [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      dict set names [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $names
+}
+set start_cells [logic_cells]
+set folder $::env(BUILD_DIR)
+file mkdir $folder/reports $folder/patch
+
+# ------------------------------------------------------------------------------
+# Base netlist and patch
+# ------------------------------------------------------------------------------
+
+set physical [list $::env(TAP_CELL) {*}$::env(FILL_CELLS)]
+write_verilog -remove_cells $physical $folder/patch/start.v
+
+exec python3 [file join [file dirname [info script]] eco_patch.py] \
+  --netlist $folder/patch/start.v \
+  --synth $::env(ECO_SYNTH) \
+  --liberty $::env(SLOW_LIB) \
+  --dont-use $::env(DONT_USE_CELLS) \
+  --out $folder/patch >@ stdout 2>@ stderr
+
+puts "== Before the patch"
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+
+# Every change from here to the end of the edits is seen by the incremental
+# global router.
+global_route -start_incremental
+
+# The netlist writer drops the escapes that the database keeps on brackets.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $name]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set net [$::block findNet [db_name $name]]
+  if {$net eq "NULL"} {
+    set net [$::block findNet $name]
+  }
+  if {$net eq "NULL"} {
+    error "no net $name"
+  }
+  return $net
+}
+
+proc register {name} {
+  foreach inst [$::block getInsts] {
+    if {[string first "[db_name $name]\$" [$inst getName]] == 0} {
+      return $inst
+    }
+  }
+  error "no register $name"
+}
+
+set added   {}
+set is_new  [dict create]
+set flops   {}
+set touched [dict create]
+set emptied [dict create]
+
+proc touch {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set ::touched [$net getName] $net
+  }
+}
+
+proc eco_net {name} {
+  if {[$::block findNet [db_name $name]] eq "NULL"} {
+    odb::dbNet_create $::block [db_name $name]
+  }
+}
+
+proc eco_cell {name master pins} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] [db_name $name]]
+  lappend ::added $inst
+  dict set ::is_new $inst 1
+  dict for {pin net} $pins {
+    [$inst findITerm $pin] connect [find_net $net]
+    touch [find_net $net]
+  }
+  return $inst
+}
+
+# A new flop takes its reset and scan enable from a register of its own kind.
+proc eco_flop {name master template pins} {
+  set inst [eco_cell $name $master $pins]
+  set model [register $template]
+  foreach pin {RESET_B SCE} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      $iterm connect [[$model findITerm $pin] getNet]
+    }
+  }
+  lappend ::flops [list $inst $model]
+}
+
+proc eco_move {inst pin net} {
+  set iterm [[find_inst $inst] findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [find_net $net]
+  touch $old
+  touch [find_net $net]
+  dict set ::emptied [$old getName] $old
+}
+
+source $folder/patch/eco_edits.tcl
+
+# ------------------------------------------------------------------------------
+# Dead logic
+# ------------------------------------------------------------------------------
+
+# Drivers left without a load go, with their antenna diodes, and the sweep
+# follows their inputs. Registers and the new cells stay.
+proc loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set removed 0
+set pending [dict values $emptied]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[loads $net] > 0} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isSequential] || [dict exists $is_new $driver]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$iterm getInst]
+      incr removed
+    }
+  }
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if {[$iterm isInputSignal] && $input ne "NULL"} {
+      lappend pending $input
+      touch $input
+    }
+  }
+  odb::dbInst_destroy $driver
+  incr removed
+  dict unset touched [$net getName]
+  odb::dbNet_destroy $net
+}
+puts "Cells added: [llength $added], cells swept: $removed"
+
+# ------------------------------------------------------------------------------
+# Placement in the ECO rooms
+# ------------------------------------------------------------------------------
+
+# The rooms are the partial blockages that the macro stage left.
+set rooms {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] && [$blockage getMaxDensity] == $::env(ECO_ROOM_DENSITY)} {
+    set box [$blockage getBBox]
+    lappend rooms [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $rooms] == 0} {
+  error "the start database holds no ECO room"
+}
+
+proc placed_neighbours {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && [$neighbour isPlaced]} {
+        lappend points [$neighbour getLocation]
+      }
+    }
+  }
+  return $points
+}
+
+# Each new cell goes to the room nearest its placed neighbours, and to the
+# point of that room nearest them. Cells that only meet other new cells wait
+# for those.
+set waiting $added
+for {set round 0} {$round < 8 && [llength $waiting] > 0} {incr round} {
+  set later {}
+  foreach inst $waiting {
+    set points [placed_neighbours $inst]
+    if {[llength $points] == 0} {
+      lappend later $inst
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      lassign $point x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $points]}]
+    set y [expr {$sum_y / [llength $points]}]
+    set best ""
+    foreach room $rooms {
+      lassign $room x1 y1 x2 y2
+      set cx [expr {min(max($x, $x1), $x2 - [[$inst getMaster] getWidth])}]
+      set cy [expr {min(max($y, $y1), $y2 - [[$inst getMaster] getHeight])}]
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $cx $cy]
+      }
+    }
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    $inst setPlacementStatus PLACED
+  }
+  set waiting $later
+}
+if {[llength $waiting] > 0} {
+  error "[llength $waiting] new cells have no placed neighbour"
+}
+
+# The mapper counts every cell as one and picks the weakest drive. A new cell
+# with more than four loads takes the drive-4 version of its function, since
+# the lane selects span the whole lane array.
+foreach inst $added {
+  set master [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] <= 5} {
+      continue
+    }
+    set stronger [$db findMaster [regsub {_[0-9]+$} $master _4]]
+    if {$stronger ne "NULL" && ![[$inst getMaster] isSequential]} {
+      $inst swapMaster $stronger
+    }
+  }
+}
+
+# Fill goes from the rooms, and every other cell is locked while the new
+# cells are legalized.
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach room $rooms {
+    lassign $room x1 y1 x2 y2
+    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+      odb::dbInst_destroy $inst
+      incr fill_removed
+      break
+    }
+  }
+}
+puts "Fill cells removed from the rooms: $fill_removed"
+
+set status [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new $inst]} {
+    dict set status $inst [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::env(TIE_CELL_PADDING) \
+  -right $::env(TIE_CELL_PADDING)
+detailed_placement
+dict for {inst placement} $status {
+  $inst setPlacementStatus $placement
+}
+
+# The base was checked without padding, which its diodes and repair buffers
+# do not keep.
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+
+set moved 0
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  set inside 0
+  foreach room $rooms {
+    lassign $room x1 y1 x2 y2
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    incr moved
+  }
+}
+puts "New cells legalized outside the rooms: $moved"
+
+# ------------------------------------------------------------------------------
+# Clock leaves
+# ------------------------------------------------------------------------------
+
+proc is_buffer {inst} {
+  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+  return [expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The domain's root is the first driver above the template's clock pin that
+# is not a buffer, a clock gate or the port. Its leaves are the nets under
+# it that reach a register's clock pin.
+proc clock_leaves {model} {
+  set net [[$model findITerm CLK] getNet]
+  while {[set driver [driver_of $net]] ne "" && [is_buffer [$driver getInst]]} {
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  set leaves {}
+  set todo [list $net]
+  while {[llength $todo] > 0} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    set sink 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend todo [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential]} {
+        set sink 1
+      }
+    }
+    if {$sink} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc distance_to {inst point} {
+  lassign [$inst getLocation] x y
+  lassign $point px py
+  return [expr {abs($x - $px) + abs($y - $py)}]
+}
+
+foreach pair $flops {
+  lassign $pair inst model
+  set best ""
+  foreach leaf [clock_leaves $model] {
+    set driver [driver_of $leaf]
+    set where [expr {$driver eq "" ? [$model getLocation] : [[$driver getInst] getLocation]}]
+    set distance [distance_to $inst $where]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf]
+    }
+  }
+  [$inst findITerm CLK] connect [lindex $best 1]
+  touch [lindex $best 1]
+  puts [format "Clock %-48s %-52s %6.1f um" [$inst getName] [[lindex $best 1] getName] \
+    [ord::dbu_to_microns [lindex $best 0]]]
+}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Each new flop goes into the chain after the nearest chain flop on the same
+# clock leaves, and takes over that flop's link to the next one. A link may
+# pass through buffers, and the last link of a chain ends at the scan_out
+# port buffer.
+proc chain_link {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return $iterm
+    }
+    if {[is_buffer $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          if {[chain_link [$output getNet]] ne "" || [llength [[$output getNet] getBTerms]] > 0} {
+            return $iterm
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+foreach pair $flops {
+  lassign $pair inst model
+  set leaves [clock_leaves $model]
+  set best ""
+  foreach leaf $leaves {
+    foreach iterm [$leaf getITerms] {
+      set other [$iterm getInst]
+      if {$other eq $inst || [dict exists $is_new $other] || [$other findITerm SCD] eq "NULL" ||
+          [[$other findITerm SCD] getNet] eq "NULL"} {
+        continue
+      }
+      set distance [distance_to $inst [$other getLocation]]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $other]
+      }
+    }
+  }
+  set previous [lindex $best 1]
+  set link [chain_link [[$previous findITerm Q] getNet]]
+  if {$link eq ""} {
+    error "no chain link after [$previous getName]"
+  }
+  set output [[$inst findITerm Q] getNet]
+  $link disconnect
+  $link connect $output
+  [$inst findITerm SCD] connect [[$previous findITerm Q] getNet]
+  [$inst findITerm SCE] connect [[$previous findITerm SCE] getNet]
+  touch $output
+  touch [[$previous findITerm Q] getNet]
+  puts "Scan [$inst getName] after [$previous getName]"
+}
+
+# ------------------------------------------------------------------------------
+# Timing repair within the cell budget
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+puts "== After the patch"
+report_worst_slack -max
+report_worst_slack -min
+
+set budget [expr {$::env(ECO_CELL_BUDGET) - [llength $added]}]
+if {$::env(ECO_REPAIR) && $budget > 0} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before $inst [[$inst getMaster] getName]
+  }
+  set percent [expr {100.0 * $budget / [llength [$block getInsts]]}]
+  repair_timing -setup -setup_margin 0 -max_buffer_percent $percent -skip_pin_swap -skip_gate_cloning
+  set repaired [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $before $inst]} {
+      dict set repaired $inst 1
+      lappend added $inst
+    } elseif {[dict get $before $inst] ne [[$inst getMaster] getName]} {
+      dict set repaired $inst 1
+    }
+  }
+  foreach inst [dict keys $repaired] {
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+  puts "Cells added or resized by repair: [dict size $repaired]"
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $repaired $inst]} {
+      dict set status $inst [$inst getPlacementStatus]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+  }
+  set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  dict for {inst placement} $status {
+    $inst setPlacementStatus $placement
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# The patched and placed netlist is kept for the logic checks, which need no
+# wires. ECO_ROUTE=0 stops here.
+write_db $folder/placed.odb
+if {!$::env(ECO_ROUTE)} {
+  puts "Stopped before routing (ECO_ROUTE=0)"
+  exit
+}
+
+# Only the nets whose pins changed lose their wires.
+dict for {name net} $touched {
+  if {[$block findNet $name] eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Nets routed again: [dict size $touched]"
+set file [open $folder/reports/eco_nets.txt w]
+puts $file [join [lsort [dict keys $touched]] \n]
+close $file
+global_route -end_incremental
+
+detailed_route \
+  -output_drc $folder/reports/eco_drc.rpt \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+  -verbose 1
+
+for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+  if {![check_antennas -report_file $folder/reports/eco_antennas.rpt]} {
+    break
+  }
+  repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_route \
+    -output_drc $folder/reports/eco_drc.rpt \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+    -verbose 1
+}
+check_antennas -report_file $folder/reports/eco_antennas.rpt
+if {![design_is_routed]} {
+  error "nets left unrouted"
+}
+
+# ------------------------------------------------------------------------------
+# Fill and report
+# ------------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+puts "== After routing"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+set final_cells [logic_cells]
+set new_count 0
+set resized 0
+dict for {name master} $final_cells {
+  if {![dict exists $start_cells $name]} {
+    incr new_count
+  } elseif {[dict get $start_cells $name] ne $master} {
+    incr resized
+  }
+}
+set gone 0
+dict for {name master} $start_cells {
+  if {![dict exists $final_cells $name]} {
+    incr gone
+  }
+}
+puts "Cells added $new_count, removed $gone, resized $resized (budget $::env(ECO_CELL_BUDGET))"
+if {$new_count > $::env(ECO_CELL_BUDGET)} {
+  error "the ECO adds $new_count cells, over its budget of $::env(ECO_CELL_BUDGET)"
+}
+
+write_def $folder/final.def
+save_stage final
