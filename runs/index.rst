@@ -25,10 +25,17 @@ T01 and the kit's KLayout deck from R01 on.
    C01    clock trees from the pins         clock tree   see C01  see C01  n/a      n/a       n/a    n/a
    R01    first full pass and sign-off      sign-off     -1.46    -24.24   -0.30    0         0      586,688 um2
    E01    zone-width revision, RTL only     synthesis    n/a      n/a      n/a      n/a       n/a    331,474 um2
+   C02    clock trees by bisection          clock tree   see C02  see C02  n/a      n/a       n/a    n/a
+   R02    second full pass, stopped         detailed rt  -0.50    -2.60    -0.38    0         n/a    not recorded
+   E02    zone-width ECO on R01's database  placement    -11.83   n/a      -0.66    n/a       n/a    291 cells added
+   E03    cycle comparison, both revisions  simulation   n/a      n/a      n/a      n/a       n/a    n/a
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
-revision's patches, bench and synthesis in E01. From R01 on the
+revision's patches, bench and synthesis in E01. R02's figures are the
+global-route stage's own at ss (hold at ss too), because the pass was
+stopped in detailed route; E02's are placement estimates of the patched
+database, whose route did not converge. From R01 on the
 figures are the sign-off command's, with extracted parasitics, and the hold
 column is the fast corner's; R01 also misses hold by 0.83 ns at the slow
 corner. The main figures of R01 stand in ``signoff.csv``.

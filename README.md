@@ -11,10 +11,13 @@ front-end.
 
 <img src="runs/routed.png" width="480" alt="Routed layout of run R01">
 
-The block is routed to GDS but **not signed off**. The first whole sign-off
+The block is routed to GDS but **not signed off**. The last whole sign-off
 run (R01) fails, and every miss stands in `signoff/pending` with its figure.
-The RTL is frozen at commit `d55b527` with a die of 3833.64 x 2556.80 um
-(7,351,388 um2 over the L).
+A second full pass with rebuilt clock trees (R02) was stopped in detailed
+route before sign-off, so the figures below are still R01's. The RTL is
+frozen at commit `d55b527` with a die of 3833.64 x 2556.80 um (7,351,388 um2
+over the L). The zone-width revision exists as patches, a bench and an ECO
+stage whose placed patch passes equivalence, but it is not routed.
 
 ## Targets and results
 
@@ -70,11 +73,20 @@ holds every result and is made afresh by the commands below.
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` |
 | `tb/make_beat_trace.sh` | records the workload's beat trace (only from the base RTL) |
 
-`THREADS` (default 8) sets the thread count of synthesis and of every
-OpenROAD stage, so a run repeats exactly at a given value. Run R01 was
-synthesized with 4 and laid out with 8; a clean checkout at 8 places with
-WNS +0.38 ns against R01's +0.14 ns. `.ci/run` in a clean clone passed in
-33 min.
+Every stage, synthesis included, runs at 8 threads (`THREADS` in the
+Makefile), because the placer and the repairs give other results at another
+count. Run R01 was synthesized with 4 and laid out with 8, so it does not
+repeat exactly from a clean checkout. `make ci` runs the sign-off checks
+beside the flow to the placed database; `.ci/run` in a clean clone passed
+in 33 min at R01, before that change. The zone-width revision and the
+reports have commands of their own.
+
+| Command | What it does |
+|---|---|
+| `make eco-src`, `make eco-bench`, `make eco-synth` | the zone-width revision: patched copy under `build/eco/src`, its 12 bench runs, its synthesis |
+| `make eco` | the zone-width ECO on the base's final database (`ECO_START=`); routing of the patch does not converge yet |
+| `make cycle-compare` | the workload's beat cycles of both revisions against the base trace, on RTL and on netlists given by `NETLIST=` and `ECO_NETLIST=` |
+| `make macro-pin-report` | worst slew at ss on every SRAM's address and mask pins |
 
 ## Status
 
@@ -89,38 +101,46 @@ structure, equivalence, bench, placement, coverage, grid, parasitics,
 corners, macros, power, constraints, exceptions, SDC, IR drop, routing, RTL,
 mutants, LVS, DRC and goals pass.
 
-Open, each with its figure in `signoff/pending`:
+Since R01 (records C02, R02, E01 to E03):
 
-- Setup misses by 1.46 ns at the slow corner, mostly on paths from
-  `cfg_clk` registers into `core_clk`, because the divider's gate could not
-  be raised far enough up the tree and `cfg_clk` arrives about 2.4 ns after
-  `core_clk`.
-- Hold misses at every corner (-0.30 ns at ff, -0.83 ns at ss in the
-  functional mode), and in the shift mode the reset pins miss hold and
-  removal by up to 2.7 ns against the late registers of their domain.
-- The clock tree: port registers spread 0.68 ns (`core_clk`) and 0.92 ns
-  (`acq_clk`) about their mean against 0.5 and 0.75 ns, nine clock pins see
-  349 ps of slew at tt against 150 ps, and branches that the router takes
-  around the sign banks carry up to 0.7 pF. The tree builder places its
-  branch points without regard to the macros; a tree whose branches follow
-  the channels is the main closure item.
-- 2,402 pins over the 0.75 ns slew limit at ss, most on long nets with
-  antenna diodes, and five nets over the antenna ratio. The slow-corner
-  repair round on the routed database (`route_setup`) repairs the slews and
-  the slow-corner hold, and is in the default flow; its detailed route did
-  not finish in time for R01, which signed off the detailed-route database
-  (`FINAL_INPUT=detail_route`).
-- Gate simulation of the workload: from two or three of the four random
-  starts every beat comes two cycles before the base trace. The divider
-  runs through the power-on reset at the phase of its start state, which
-  moves the bench's first AXI4-Lite access by one `s_axil_aclk` period, as
-  the interface document allows; the bench paced the frame from it. The
-  bench now makes that access on a fixed `core_clk` cycle and matches the
-  trace from random RTL starts; the gate simulation has not run again.
-- The Liberty views carry no AXI4-Lite arcs (the model writer drops arcs of
-  internal generated clocks), and the LEF abstract is the bounding box with
-  the notch kept free by blockages.
-- The zone-width revision (functional ECO) is not started.
+- The clock trees are built by the flow's own script: recursive bisection
+  of the sinks, buffered levels chosen by net load, each clock gate fed as
+  many levels up as its own branch is deep, and its first buffer beside it
+  (specification, section 2.3). On the R01 placement at ss with placement
+  parasitics, `core_clk` arrives at 4.74 to 5.88 ns (mean 5.08) against
+  7.19 to 9.41 ns in R01, and `cfg_clk` at 5.08 ns, level with `core_clk`.
+  Not yet measured on extracted parasitics.
+- The shift constraints hold the resets inactive, as the scan protocol and
+  the scan shift simulation do (integration notes, section 5).
+- Long nets are buffered before routing, the design rules are repaired again
+  after the antenna diodes (1,089 pins over 0.75 ns down to 50 in R02), and
+  each SRAM address and mask pin gets a `buf_8` beside it.
+- The floorplan check lists the registers on SRAM pins and fails on an
+  asynchronous reset (finding R12). The timing models carry the AXI4-Lite
+  arcs, counted from `core_clk`, and a script fails a model that lacks an
+  arc on a timed port.
+- The zone-width revision: interface section, RTL, model and bench patches
+  (12 runs pass), cycle comparison (width 0 matches the base trace on all
+  1536 beats on RTL; the R01 routed netlist matches too), and the ECO stage,
+  whose placed patch of 291 cells passes sign-off's equivalence and frozen
+  checks on R01's database.
+
+Open, each sign-off miss with its figure in `signoff/pending`:
+
+- No sign-off run since R01. R02's detailed route stalled after the antenna
+  diodes (245 violations for five iterations, 2 left after 3 h 20 min) and
+  was stopped. Router rounds after a repair are now bounded at 24
+  iterations; that change, the gate buffers beside the gates and the locked
+  routed-database repair have not run in a full pass.
+- R01's misses stand: setup -1.46 ns at ss, hold at every corner, port skew,
+  clock-pin slew, 2,402 slew misses, five antenna nets, and the gate
+  simulation and crossings items that have not run again.
+- The zone-width ECO's route does not converge (11,346 violations after nine
+  passes), setup misses by up to 11.8 ns on its new logic on placement
+  estimates, and its scan shift fix has not run. Its hand-off views and
+  release are not made.
+- SPEF is written at the nominal corner only, because the kit's extraction
+  rules hold one corner.
 - SRAM timing at the slow and fast corners rests on the kit's typical view
   with a 10% derate, so every SRAM figure is an estimate.
 - The bench takes 33 to 43 s under the sign-off command depending on load,
