@@ -26,11 +26,12 @@ database. Each view is listed below.
                                       met5
    ``views/nakusp_tfm.v``             final netlist without supply pins, tap and filler cells
                                       left out
-   ``views/nakusp_tfm.spef``          parasitics extracted with the kit's OpenRCX rules at the
-                                      nominal process corner
+   ``views/nakusp_tfm__*.spef``       parasitics extracted with the kit's OpenRCX rules, one file
+                                      a corner: maximum RC for ``ss_100C_1v60``, minimum for
+                                      ``ff_n40C_1v95``, nominal for ``tt_025C_1v80``
    ``views/nakusp_tfm.sdc``           functional-mode constraints as read on the routed block
-   ``views/nakusp_tfm__ss_100C_1v60.lib``  timing model at the slow corner
-   ``views/nakusp_tfm__ff_n40C_1v95.lib``  timing model at the fast corner
+   ``views/nakusp_tfm__ss_100C_1v60.lib``  timing model at the slow corner, on maximum RC
+   ``views/nakusp_tfm__ff_n40C_1v95.lib``  timing model at the fast corner, on minimum RC
    =================================  ==========================================================
 
 The technology LEF has no overlap layer, so the abstract cannot carry the L as

@@ -248,20 +248,23 @@ DETAIL_ROUTE_SETTINGS = ROUTE_ITERATIONS ROUTE_REPORT_STEP ROUTE_REROUTE_ITERATI
 # Repair on the routed database
 # ------------------------------------------------------------------------------
 
-export RCX_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
+# The kit's extraction rules at its three RC corners. Sign-off reads the
+# maximum at ss, the minimum at ff and the nominal at tt, and so do the
+# routed repairs and the views. In R04, the nominal rules scaled by 1.11 in
+# resistance and capacitance alike (1.23 on each wire's RC) read -1.40 ns
+# before repair, and the repair sent 1,704 nets back to the router.
+RCX_DIR                   = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RCX_RULES_MAX      = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+export RCX_RULES_MIN      = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+export RCX_RULES_NOM      = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
 export ROUTE_SETUP_MARGIN = 0.05
 export ROUTE_HOLD_MARGIN  = 0.05
-
-# Extraction scale of the slow-corner and fast-corner rounds, for the maximum
-# and minimum RC that sign-off reads
-export ROUTE_RC_SLOW      = 1.11
-export ROUTE_RC_FAST      = 0.89
 
 # Both rounds run. In R03, which stopped after the slow-corner round, hold
 # missed by 0.09 ns at tt and ff on 29 and 65 endpoints.
 export FINAL_INPUT ?= route_hold
 
-ROUTE_REPAIR_SETTINGS = RCX_RULES ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_RC_SLOW ROUTE_RC_FAST SLEW_MARGIN MAX_BUFFER_PERCENT ROUTE_REROUTE_ITERATIONS \
+ROUTE_REPAIR_SETTINGS = RCX_RULES_MAX RCX_RULES_MIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN SLEW_MARGIN MAX_BUFFER_PERCENT ROUTE_REROUTE_ITERATIONS \
                         PLACE_PADDING TIE_CELL_PADDING ROUTE_ITERATIONS DIODE_CELL \
                         ANTENNA_ITERATIONS ANTENNA_MARGIN
 

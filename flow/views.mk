@@ -8,18 +8,27 @@ VIEWS_LOGS  = $(BUILD_DIR)/logs
 FINAL_DB    = $(BUILD_DIR)/final.odb
 
 # Corner names as the kit spells them (ss_100C_1v60, ff_n40C_1v95)
-SLOW_CORNER = $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(SLOW_LIB)))
-FAST_CORNER = $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(FAST_LIB)))
+SLOW_CORNER    = $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(SLOW_LIB)))
+FAST_CORNER    = $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(FAST_LIB)))
+TYPICAL_CORNER = tt_025C_1v80
+
+# Extraction rules of each timing corner, as sign-off pairs them
+RCX_RULES_$(SLOW_CORNER)    = $(RCX_RULES_MAX)
+RCX_RULES_$(FAST_CORNER)    = $(RCX_RULES_MIN)
+RCX_RULES_$(TYPICAL_CORNER) = $(RCX_RULES_NOM)
 
 ABSTRACT_VIEW = $(VIEWS_DIR)/$(DESIGN).lef
 NETLIST_VIEW  = $(VIEWS_DIR)/$(DESIGN).v
-SPEF_VIEW     = $(VIEWS_DIR)/$(DESIGN).spef
+SPEF_VIEWS    = $(VIEWS_DIR)/$(DESIGN)__$(SLOW_CORNER).spef \
+                $(VIEWS_DIR)/$(DESIGN)__$(FAST_CORNER).spef \
+                $(VIEWS_DIR)/$(DESIGN)__$(TYPICAL_CORNER).spef
+SPEF_VIEW     = $(VIEWS_DIR)/$(DESIGN)__$(SLOW_CORNER).spef
 SDC_VIEW      = $(VIEWS_DIR)/$(DESIGN).sdc
 TIMING_VIEWS  = $(VIEWS_DIR)/$(DESIGN)__$(SLOW_CORNER).lib \
                 $(VIEWS_DIR)/$(DESIGN)__$(FAST_CORNER).lib
 
 .PHONY: views
-views: $(ABSTRACT_VIEW) $(NETLIST_VIEW) $(SPEF_VIEW) $(SDC_VIEW) $(TIMING_VIEWS)
+views: $(ABSTRACT_VIEW) $(NETLIST_VIEW) $(SPEF_VIEWS) $(SDC_VIEW) $(TIMING_VIEWS)
 
 # ------------------------------------------------------------------------------
 # Sessions
@@ -59,8 +68,9 @@ $(ABSTRACT_VIEW): $(FINAL_DB) flow/scripts/views_abstract.tcl $(VIEW_SCRIPTS)
 $(NETLIST_VIEW): $(FINAL_DB) flow/scripts/views_netlist.tcl $(VIEW_SCRIPTS)
 	$(call view_session,views_netlist,views_netlist)
 
-$(SPEF_VIEW): $(FINAL_DB) flow/scripts/views_spef.tcl $(VIEW_SCRIPTS)
-	$(call view_session,views_spef,views_spef)
+# One SPEF for each timing corner, from the kit's rules of its RC corner
+$(VIEWS_DIR)/$(DESIGN)__%.spef: $(FINAL_DB) flow/scripts/views_spef.tcl $(VIEW_SCRIPTS)
+	$(call view_session,views_spef,views_spef_$*,SPEF_RULES=$(RCX_RULES_$*))
 
 # ------------------------------------------------------------------------------
 # Timing views
@@ -70,7 +80,7 @@ $(SDC_VIEW): $(FINAL_DB) $(SPEF_VIEW) flow/scripts/views_sdc.tcl $(VIEW_SCRIPTS)
 	$(call view_session,views_sdc,views_sdc,SPEF_FILE=$(SPEF_VIEW))
 
 MODEL_SDC       = constraints/views.sdc
-TIMING_SETTINGS = SPEF_FILE=$(SPEF_VIEW) VIEW_CORNER=$* CORNER_LIB=$(LIBERTY_DIR)/sky130_fd_sc_hd__$*.lib \
+TIMING_SETTINGS = SPEF_FILE=$(VIEWS_DIR)/$(DESIGN)__$*.spef VIEW_CORNER=$* CORNER_LIB=$(LIBERTY_DIR)/sky130_fd_sc_hd__$*.lib \
                   MODEL_SDC=$(MODEL_SDC)
 
 # Every other port must carry an arc. The supplies, the test inputs (held at
@@ -80,7 +90,7 @@ TIMING_SETTINGS = SPEF_FILE=$(SPEF_VIEW) VIEW_CORNER=$* CORNER_LIB=$(LIBERTY_DIR
 UNTIMED_PORTS = VDD VSS scan_en test_mode s_axil_awaddr[0] s_axil_awaddr[1] \
                 s_axil_araddr[0] s_axil_araddr[1] s_axil_bresp[0] s_axil_rresp[0]
 
-$(VIEWS_DIR)/$(DESIGN)__%.lib: $(FINAL_DB) $(SPEF_VIEW) $(LIBERTY_DIR)/sky130_fd_sc_hd__%.lib \
+$(VIEWS_DIR)/$(DESIGN)__%.lib: $(FINAL_DB) $(VIEWS_DIR)/$(DESIGN)__%.spef $(LIBERTY_DIR)/sky130_fd_sc_hd__%.lib \
                                flow/scripts/views_timing.tcl scripts/check_timing_model.py \
                                $(VIEW_SCRIPTS) $(VIEW_CONSTRAINTS)
 	$(call view_session,views_timing,views_timing_$*,$(TIMING_SETTINGS))

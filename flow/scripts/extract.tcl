@@ -10,15 +10,13 @@ set session_corners {slow}
 source [file join [file dirname [info script]] open.tcl]
 open_stage $::env(EXTRACT_STAGE)
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-
-# The kit's rules hold the nominal corner only. Sign-off times the slow
-# corner with maximum and the fast corner with minimum RC, about 11% either
-# side, so the repairs scale the extraction to match. In R03 the slow-corner
-# repair saw +0.16 ns and 87 slew misses where sign-off saw -0.35 ns and 439.
-if {[info exists ::env(EXTRACT_RC_FACTOR)]} {
-  set factor $::env(EXTRACT_RC_FACTOR)
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+# A missing rules file crashes the extractor rather than stopping it
+if {![file readable $::env(EXTRACT_RULES)]} {
+  error "no extraction rules at $::env(EXTRACT_RULES)"
 }
+
+# The caller names the kit's rules of the corner that it repairs: maximum
+# RC at the slow corner and minimum at the fast, as sign-off reads them.
+define_process_corner -ext_model_index 0 [file tail $::env(EXTRACT_RULES)]
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
 write_spef $::env(EXTRACT_SPEF)

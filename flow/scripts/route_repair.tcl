@@ -18,8 +18,8 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 
 set spef [file join $::env(BUILD_DIR) $repair_input.spef]
-set factor [expr {$repair_corner eq "slow" ? $::env(ROUTE_RC_SLOW) : $::env(ROUTE_RC_FAST)}]
-exec env EXTRACT_STAGE=$repair_input EXTRACT_SPEF=$spef EXTRACT_RC_FACTOR=$factor openroad -no_init -no_splash -exit \
+set rules [expr {$repair_corner eq "slow" ? $::env(RCX_RULES_MAX) : $::env(RCX_RULES_MIN)}]
+exec env EXTRACT_STAGE=$repair_input EXTRACT_SPEF=$spef EXTRACT_RULES=$rules openroad -no_init -no_splash -exit \
   [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
 read_spef $spef
 puts "== Before repair"

@@ -154,8 +154,6 @@ Open, each sign-off miss with its figure in `signoff/pending`:
 - R03's `make signoff` goes on to the ECO steps after the base's checks, and
   they had not finished when these figures were taken, so no `make signoff`
   has yet given its closing line.
-- SPEF is written at the nominal corner only, because the kit's extraction
-  rules hold one corner.
 - SRAM timing at the slow and fast corners rests on the kit's typical view
   with a 10% derate, so every SRAM figure is an estimate.
 - The bench takes 33 to 43 s under the sign-off command depending on load,
