@@ -242,7 +242,7 @@ export ROUTE_REPORT_STEP         = 5
 export ROUTE_REROUTE_ITERATIONS  = 24
 
 DETAIL_ROUTE_SETTINGS = ROUTE_ITERATIONS ROUTE_REPORT_STEP ROUTE_REROUTE_ITERATIONS DIODE_CELL ANTENNA_ITERATIONS \
-                        ANTENNA_MARGIN SLEW_MARGIN
+                        ANTENNA_MARGIN SLEW_MARGIN SETUP_MARGIN MAX_BUFFER_PERCENT
 
 # ------------------------------------------------------------------------------
 # Repair on the routed database

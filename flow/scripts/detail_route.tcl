@@ -32,6 +32,16 @@ foreach name $pin_buffers {
   [[ord::get_db_block] findInst $name] setDoNotTouch 0
 }
 repair_design -slew_margin $::env(SLEW_MARGIN)
+
+# Setup is repaired again on the routes of this incremental session. In R04
+# the global-route stage ended at -0.43 ns after its diodes and second
+# route, and every nanosecond left here went to the routed repair, whose
+# router rounds then took hours.
+puts "== Before setup repair"
+report_worst_slack -max
+report_tns -max
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) \
+  -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
 foreach name $pin_buffers {
   [[ord::get_db_block] findInst $name] setDoNotTouch 1
 }
@@ -43,6 +53,10 @@ global_route -end_incremental
 check_placement -verbose
 estimate_parasitics -global_routing
 puts "Slew violations after repair   [sta::max_slew_violation_count]"
+puts "== After setup repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
 
 # ------------------------------------------------------------------------------
 # Detailed route
