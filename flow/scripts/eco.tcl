@@ -586,7 +586,25 @@ if {!$::env(ECO_ROUTE)} {
   exit
 }
 
-# Only the nets whose pins changed lose their wires.
+# ECO_ROUTE_SCOPE = changed: only the nets whose pins changed lose their
+# wires. In four trials (E02, E04) that route never converged: the best went
+# from 22,923 to 2,134 violations in eight passes, its leftovers in one
+# patch of the coherence terms. ECO_ROUTE_SCOPE = all: every signal net
+# loses its wires and the block is routed again from a fresh global route,
+# as the base's own first detailed route, which converged.
+set scope $::env(ECO_ROUTE_SCOPE)
+if {$scope ni {changed all}} {
+  error "ECO_ROUTE_SCOPE is '$scope', not changed or all"
+}
+if {$scope eq "all"} {
+  global_route -end_incremental
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 dict for {name net} $touched {
   if {[$block findNet $name] eq "NULL"} {
     continue
@@ -596,16 +614,25 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "Nets routed again: [dict size $touched]"
+puts "Nets routed again: [dict size $touched] (scope $scope)"
 set file [open $folder/reports/eco_nets.txt w]
 puts $file [join [lsort [dict keys $touched]] \n]
 close $file
-global_route -end_incremental
+if {$scope eq "all"} {
+  foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -verbose -congestion_report_file $folder/reports/eco_congestion.rpt
+  set iterations $::env(ROUTE_ITERATIONS)
+} else {
+  global_route -end_incremental
+  set iterations $::env(ECO_ROUTE_ITERATIONS)
+}
 
 detailed_route \
   -output_drc $folder/reports/eco_drc.rpt \
   -drc_report_iter_step $::env(ROUTE_REPORT_STEP) \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+  -droute_end_iter $iterations \
   -verbose 1
 
 for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
