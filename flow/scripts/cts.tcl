@@ -815,9 +815,14 @@ dict for {clock registers} [port_register_pins] {
     } elseif {$time > $average + $window} {
       # A late one moves to the input of its leaf buffer, one stage earlier.
       # In R03 one came 0.93 ns after the mean at sign-off.
+      # In R05 one was raised onto a trunk net of 17 buffer inputs and two
+      # diodes over about 470 x 720 um, and its clock pin's slew came to
+      # 373 ps at tt, so a register goes up only onto a net of at most
+      # CTS_RAISE_FANOUT pins.
       set clock_pin [dict get $registers $name]
       set leaf [driver [$clock_pin getNet]]
-      if {$leaf ne "" && [is_buffer $leaf]} {
+      if {$leaf ne "" && [is_buffer $leaf] &&
+          [llength [[[$leaf findITerm A] getNet] getITerms]] <= $::env(CTS_RAISE_FANOUT) + 1} {
         $clock_pin disconnect
         $clock_pin connect [[$leaf findITerm A] getNet]
         incr raised

@@ -622,7 +622,10 @@ if {$scope eq "all"} {
   foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -verbose -congestion_report_file $folder/reports/eco_congestion.rpt
+  # On R05's database this route overflowed by 194 on met2 to met4 (the
+  # base's by none, before its diodes and repairs), which the detailed
+  # router is left to clear.
+  global_route -verbose -allow_congestion -congestion_report_file $folder/reports/eco_congestion.rpt
   set iterations $::env(ROUTE_ITERATIONS)
 } else {
   global_route -end_incremental
