@@ -1,0 +1,122 @@
+=====================================
+R05 Fifth full pass
+=====================================
+
+R05 is a clean clone of commit ``1e5ad4c`` at 8 threads, built stage by
+stage into an empty build folder. It carries R04's fixes and two more:
+
+- The routed repairs extract with the kit's own OpenRCX rules at maximum RC
+  for the slow corner and minimum RC for the fast one, which is what
+  sign-off reads, in place of the nominal rules scaled by 1.11 in
+  resistance and capacitance alike (1.23 on each wire's RC).
+- The detailed-route stage repairs setup once more on its incremental
+  routes, after the diodes and the second global route, before the router
+  starts.
+
+Its detailed-route database was signed off on its own (``make final
+FINAL_INPUT=detail_route``, then ``make views`` and ``signoff run --record``
+at ``-j 6`` in a copy of the build folder, same commit), while the
+slow-corner repair round of the same pass was still routing. That sign-off
+run is R05a below. It judges every fix after R03 that lies before the
+routed repairs.
+
+1 Stages
+========
+
+Each stage's own figures at ss follow: placement parasitics up to the clock
+trees, global-route parasitics at global route and before detailed routing,
+and the kit's maximum-RC extraction on the routed database.
+
+.. table::
+
+   ====================================  ========  ========  ========  ==================================
+   Stage                                 WNS ns    TNS ns    Hold ns   Other
+   ====================================  ========  ========  ========  ==================================
+   repair (ideal clocks)                 +0.12     0.00      n/a
+   clock trees                           +0.18     0.00      n/a       8 port-register delay buffers
+   hold (ff)                             n/a       n/a       +0.10     508 hold buffers
+   global route, after diodes            -0.43     -10.46    -0.36     overflow 0, 1,007 slew pins
+   detailed route, before its repair     -0.34     -6.78     n/a       1,007 slew pins
+   detailed route, after its repair      +0.11     0.00      n/a       119 slew pins
+   routed repair (ss), before            -0.59     -1.72     -0.37     288 slew pins
+   ====================================  ========  ========  ========  ==================================
+
+The stages up to the global route repeat R04 exactly, as they should at a
+pinned thread count. The setup repair that the detailed-route stage now
+runs took the global-route estimate from -0.34 ns to +0.11 ns with 5
+buffers and 8 resized cells. The slow-corner round then read -0.59 ns, TNS
+-1.72 ns and 288 slew pins on the maximum-RC extraction, against -1.40 ns,
+-21.20 ns and 501 in R04 on the scaled nominal one.
+
+Global route's five antenna iterations put in 888 jumpers and 5,746
+diodes (3,849, 1,277, 420, 160 and 40) and left 14 violations; R03's first
+iteration had put in 846 jumpers on 746 nets. The first detailed route went
+from 46,037 violations to none. 147 nets then broke the antenna rule; their
+round went from 6,677 violations to none in 17 passes and left 11 nets over,
+the 11 that sign-off reports below.
+
+2 Sign-off of the detailed-route database (R05a)
+================================================
+
+``signoff run`` took 2,065 s at ``-j 6``. Verdict: SIGNOFF FAIL, 23 checks
+passed; failed grid, ir, slack and electrical; open antenna and clocks.
+Grid, IR and one electrical item fail only because their pending rows no
+longer match a miss: the supplies of the SRAM pin buffers are connected,
+every switching port has its buffer, and the IR analysis ran.
+
+.. table::
+
+   ==================  ==============================================================  ==========================
+   Item                R05a (detailed-route database, no routed repair)                R03 (after slow round)
+   ==================  ==============================================================  ==========================
+   setup, ss           -0.62 ns, 4 endpoints, ``upper_pending`` to ``sign_csb0[1]``      -0.35 ns, 16 endpoints
+   hold, ss/tt/ff      -0.28 (55) / -0.25 (100) / -0.19 ns (122), same in shift          met / -0.09 / -0.09
+   removal             -0.37 / -0.25 / -0.15 ns, reset synchronizer to ``aborts``         met
+   port skew           ``core_clk`` 0.90 ns at ss (4 of 64), 0.48 at tt, 0.28 at ff       0.93 ns at ss
+                       ``acq_clk`` 0.48 ns, ``cfg_clk`` 0.01 ns at ss
+   clock-pin slew      373 ps at tt on 1 of 8,121 pins                                    290 ps on 877 pins
+   slew, ss            289 pins over 0.75 ns, worst 1.01 ns                               439 pins, worst 1.25 ns
+   antenna             11 nets, worst 987.8 (``accum_data[28]`` on met1)                   1 clock net at 401.6
+   port buffers        met                                                              80 ports
+   grid                met                                                              780 pins open
+   IR drop             1.69% VDD, 1.84% VSS (at most 3%)                                not counted
+   power, tt           138.6 mW                                                         136.9 mW
+   cell area           575,501 um2                                                      572,100 um2
+   DRC / LVS           0 / clean                                                        0 / clean
+   ==================  ==============================================================  ==========================
+
+Hold, removal, slew, the setup path and the antenna nets are what the routed
+repair rounds exist for, and R05a skipped them. The items that no routed
+repair touches are judged here as they will stand:
+
+- Clock-pin slew. Of R03's 877 pins, one is left:
+  ``u_amplitude_unit.accum_data[62]`` at 373 ps. The tree stage moved it,
+  as a late port register, to the input of its leaf buffer, and that net
+  is a trunk of ``clknet_tree_63_939``: 17 buffer inputs and two diodes
+  over about 470 x 720 um. Raising a register onto a trunk net trades the
+  port skew for the slew limit.
+- Port skew. ``core_clk`` misses at ss only. Its 64 port registers arrive
+  at a mean of 5.07 ns, and ``u_delay_unit.u_coherence_terms.next_delay[250]``
+  at 5.98 ns, behind a compact leaf (``clknet_tree_6_246``, 17 registers
+  within about 100 um). The lateness is in the branch above the leaf: at
+  the tree stage this register sat inside the window on placement
+  parasitics, and the routed branch is about 0.6 ns slower.
+- The tree's inner nets. On the worst setup path the launch clock passes
+  ``clkbuf_16`` stages with 0.44 to 0.51 pF of routed load at 0.67 to
+  0.77 ns of slew, 0.9 to 1.1 ns a stage, against the tree's own budget of
+  0.35 pF a net on estimates. The launch register clocks at 6.23 ns and
+  the capture register at 4.79 ns, so 1.44 ns of the path is skew between
+  the ingest corner's branch and the coherence unit's.
+
+3 Open
+======
+
+- The slow-corner repair round of R05 rerouted 1,260 nets (325 cells
+  resized for slew, 47 buffers, 36 hold buffers, 15 sized for setup) and
+  its router went 27,336, 11,418, 9,763, 4,538, 2,664, 1,973, 1,314,
+  1,185, 1,161, 1,020, 386, 267, 206, 117, 117, 116, 116, 116, 44, 29 and
+  28 in its passes. Each pass near the end took about 9 minutes at about
+  1.6 cores, because the leftovers sat in a few tiles.
+- The next tree needs a lower load per inner net, so that the inner slews
+  and the branch delays hold after routing, and no register raised onto a
+  trunk net.

@@ -9,45 +9,47 @@ transmit-receive pairs. It is one flat block, `nakusp_tfm`, in sky130hd at
 on an L-shaped outline whose lower-right quarter is left to the receive
 front-end.
 
-<img src="runs/routed.png" width="480" alt="Routed layout of run R03">
+<img src="runs/routed.png" width="480" alt="Routed layout of run R05">
 
-The block is routed to GDS but **not signed off**. The last whole sign-off
-run (R03, a clean-clone `make signoff` of commit `f427765`) passes 22 of its
-29 checks, and every miss stands in `signoff/pending` with its figure. The
-RTL is frozen at commit `d55b527` with a die of 3833.64 x 2556.80 um
+The block is routed to GDS but **not signed off**. The last sign-off run
+(R05a, the detailed-route database of a clean clone of commit `1e5ad4c`,
+signed off before its routed repairs) passes 23 of its 29 checks, and every
+miss stands in `signoff/pending` with its figure. No `make signoff` has run
+to its closing line. The RTL is frozen at commit `d55b527` with a die of 3833.64 x 2556.80 um
 (7,351,388 um2 over the L). The zone-width revision exists as patches, a
 bench and an ECO stage whose patch passes equivalence, but its route has
 not converged and it misses setup.
 
 ## Targets and results
 
-The figures come from the sign-off run of R03 on the routed database of the
-frozen RTL (records in `runs/`), at the slow corner (ss, 1.60 V, 100 C) for
+The figures come from sign-off run R05a on the detailed-route database of
+the frozen RTL, with no routed-database repair (records in `runs/`), at the
+slow corner (ss, 1.60 V, 100 C) for
 setup and at every corner for hold, with extracted parasitics and 5% OCV,
 unless stated otherwise.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Core clock 80 MHz at ss with OCV, 375 ps setup uncertainty | **missed**: func WNS -0.35 ns, 16 endpoints, TNS -1.02 ns (`u_ingest.upper_pending` to `sign_csb0[1]`) | R03 |
-| Hold met at every corner, 50 ps uncertainty | **missed**: -0.09 ns at tt (29 endpoints) and ff (65), met at ss; removal met | R03 |
-| AXI4-Lite clock 40 MHz, divided, synchronous | `cfg_clk` from the divider's gate, forwarded on `s_axil_aclk`, its registers at 4.98 to 5.21 ns against 4.76 to 5.96 ns for `core_clk` (ss) | R03 |
-| Acquisition clock 40 MHz, asynchronous | Gray-pointer FIFO; crossings pass | R03 |
-| Port delays 8.75 ns (acq), 6.8 ns (image), 11.25 ns (AXI4-Lite) | in the SDC of both modes; **missed** port skew: `core_clk` port registers 0.93 ns from their mean (at most 0.5); every switching port buffered **missed** on 80 ports | R03 |
-| Modes func and shift at 25 MHz | both timed at three corners | R03 |
+| Core clock 80 MHz at ss with OCV, 375 ps setup uncertainty | **missed**: func WNS -0.62 ns, 4 endpoints, TNS -1.79 ns (`u_ingest.upper_pending` to `sign_csb0[1]`); the slow-corner routed repair reads +0.07 ns on maximum RC but has not reached sign-off (R05) | R05a |
+| Hold met at every corner, 50 ps uncertainty | **missed** without the routed repairs: -0.28 ns at ss (55 endpoints), -0.25 ns at tt (100), -0.19 ns at ff (122); removal -0.37 ns at ss on the reset synchronizer to `aborts` | R05a |
+| AXI4-Lite clock 40 MHz, divided, synchronous | `cfg_clk` from the divider's gate, forwarded on `s_axil_aclk`; its port registers within 0.014 ns of their mean at ss | R05a |
+| Acquisition clock 40 MHz, asynchronous | Gray-pointer FIFO; crossings pass | R05a |
+| Port delays 8.75 ns (acq), 6.8 ns (image), 11.25 ns (AXI4-Lite) | in the SDC of both modes; every switching port buffered; **missed** port skew: `core_clk` port registers 0.90 ns from their mean at ss (at most 0.5; 0.48 at tt, 0.28 at ff); `acq_clk` 0.48 ns (at most 0.75) | R05a |
+| Modes func and shift at 25 MHz | both timed at three corners | R05a |
 | Full scan, clock gating | 8,121 scan flops in eight chains of one domain each; 62 test-enabled clock gates; scan shift simulation passes on the routed netlist | R03 |
-| Clock trees (specification, section 2.3) | own recursive-bisection trees; `core_clk` 4.76 to 5.96 ns, `acq_clk` 2.86 to 3.51 ns at ss; **missed** clock-pin slew: 290 ps at tt on 877 pins (at most 150) | R03 |
+| Clock trees (specification, section 2.3) | own recursive-bisection trees; **missed** clock-pin slew: 373 ps at tt on 1 of 8,121 pins (at most 150), where R03 had 877 pins over | R05a |
 | L outline, bounding box 3:2, notch lower right, 45% start | die 3833.64 x 2556.80 um, 7,351,388 um2 over the L; 44.94% at floorplan | P06 |
 | Pins: acquisition on notch edges, image left, AXI4-Lite and clocks top | floorplan check passes | R03 |
-| Signals on met1 to met4, grid on met4 and met5 | routing check passes, 0 router violations, 3,831 mm of signal wire | R03 |
-| Slew, capacitance, antennas | **missed**: 439 pins over 0.75 ns at ss (worst 1.25 ns); capacitance met; one clock net at an antenna ratio of 401.6 (at most 400) | R03 |
-| Static IR drop within 3% per rail, 6 mW per SRAM | **not measured** in R03: the supplies of the 195 SRAM pin buffers were open; 1.71% and 1.86% in R01 | R03, R01 |
-| DRC and LVS | kit's KLayout deck: 0 markers; LVS with Magic: clean (SRAMs as the kit's black boxes) | R03 |
-| Power, sustained workload | 136.9 mW at tt | R03 |
-| Amplitude pass 4 cycles per pixel per transmit (at most 6144) | 6144 cycles | R03 |
-| Coherence pass 4 cycles per pixel without refetches (at most 98,304 lane-cycles) | (7069 - 925) x 16 = 98,304 | R03 |
-| Every output beat on the base RTL's cycle | RTL and both netlists match the trace in the gate simulations | R03 |
-| Bench, coverage, mutants | 12 of 12 runs; coverage and mutant bars pass; survivors listed in B01 and R01 | R03 |
-| About 36,000 cells | 37,636 synthesized; 572,100 um2 of cells placed | R03 |
+| Signals on met1 to met4, grid on met4 and met5 | routing check passes, 0 router violations, 3,819 mm of signal wire | R05a |
+| Slew, capacitance, antennas | **missed** without the routed repairs: 289 pins over 0.75 ns at ss (worst 1.01 ns, 42 of them clock-buffer inputs); capacitance met; 11 nets over the antenna ratio (worst 987.8 against 400) | R05a |
+| Static IR drop within 3% per rail, 6 mW per SRAM | 1.69% on VDD, 1.84% on VSS; every supply pin connected | R05a |
+| DRC and LVS | kit's KLayout deck: 0 markers; LVS with Magic: clean (SRAMs as the kit's black boxes) | R05a |
+| Power, sustained workload | 138.6 mW at tt | R05a |
+| Amplitude pass 4 cycles per pixel per transmit (at most 6144) | 6144 cycles | R05a |
+| Coherence pass 4 cycles per pixel without refetches (at most 98,304 lane-cycles) | (7069 - 925) x 16 = 98,304 | R05a |
+| Every output beat on the base RTL's cycle | RTL and both netlists match the trace in the gate simulations | R05a |
+| Bench, coverage, mutants | 12 of 12 runs; coverage and mutant bars pass; survivors listed in B01 and R01 | R05a |
+| About 36,000 cells | 37,636 synthesized; 575,501 um2 of cells placed | R05a |
 
 ## Building
 
@@ -66,7 +68,7 @@ holds every result and is made afresh by the commands below.
 | `make place` | through detailed placement, with `build/nakusp_tfm/reports/place.txt` |
 | `make cts`, `make global-route`, `make route` | clock trees and fast-corner hold repair, global route with antenna repair, detailed route |
 | `make final` | setup, slew and hold repair on the routed database at the slow corner (`route_setup`) and hold at the fast corner (`route_hold`), fill cells, and the GDS (`build/nakusp_tfm/nakusp_tfm.gds`); `FINAL_INPUT=route_setup` skips the fast-corner round, `FINAL_INPUT=detail_route` both |
-| `make views` | LEF abstract, Liberty at ss and ff, netlist, SPEF and SDC in `build/nakusp_tfm/views/` |
+| `make views` | LEF abstract, Liberty at ss and ff, netlist, SPEF at ss, ff and tt (maximum, minimum and nominal RC), and SDC in `build/nakusp_tfm/views/` |
 | `make clock-report CLOCK_STAGE=final` | insertion delay and skew by sink group, one corner a session |
 | `make check-floorplan` | holds a placed or routed database (`PLACED_DB=`) to the floorplan and scan targets |
 | `make scan-sim`, `make reset-xsim` | scan shift through the eight chains, and four-state reset from X, on the netlist of `PLACED_DB` |
@@ -88,7 +90,7 @@ reports have commands of their own.
 | Command | What it does |
 |---|---|
 | `make eco-src`, `make eco-bench`, `make eco-synth` | the zone-width revision: patched copy under `build/eco/src`, its 12 bench runs, its synthesis |
-| `make eco` | the zone-width ECO on the base's final database (`ECO_START=`); its route has not yet converged in a trial (E04) |
+| `make eco` | the zone-width ECO on the base's final database (`ECO_START=`); `ECO_ROUTE_SCOPE=all` (the default) routes the block again after the patch, `changed` only the patched nets |
 | `make eco-views` | the hand-off views of the zone-width revision in `build/nakusp_tfm_eco/views/` |
 | `make cycle-compare` | the workload's beat cycles of both revisions against the base trace, on RTL and on netlists given by `NETLIST=` and `ECO_NETLIST=` |
 | `make macro-pin-report` | worst slew at ss on every SRAM's address and mask pins |
@@ -99,15 +101,14 @@ Closed: the specification, interface and integration documents, the
 reference model, the RTL at 16 lanes (frozen at `d55b527`), the
 self-checking bench (12 runs), the coverage and mutant bars, the
 constraints of both modes, and a flow from synthesis to GDS with the
-hand-off views. In sign-off run R03, lock, design, size, structure,
+hand-off views. In sign-off run R05a, lock, design, size, structure,
 equivalence, bench, crossings, coverage, placement, parasitics, corners,
 macros, power, mutants, constraints, exceptions, SDC, routing, RTL, LVS,
 DRC and goals pass, and so do the gate simulations of the workload on the
-synthesized and routed netlists. On R03's routed netlist the eight scan
-chains shift every bit, the four-state reset simulation leaves no control
-output unknown, and the floorplan check passes.
+synthesized and routed netlists. Grid and IR pass except that their pending
+rows from R03 no longer match a miss.
 
-Since R01 (records C02, R02, R03, R04, C03, E01 to E04):
+Since R01 (records C02, R02 to R05, C03, E01 to E04):
 
 - The clock trees are built by the flow's own script: recursive bisection
   of the sinks, buffered levels chosen by net load, each clock gate fed as
@@ -118,15 +119,26 @@ Since R01 (records C02, R02, R03, R04, C03, E01 to E04):
   are balanced about their own mean (C03).
 - The shift constraints hold the resets inactive, as the scan protocol and
   the scan shift simulation do (integration notes, section 5). Removal
-  passes in both modes.
+  passed in both modes in R03, after its routed repair.
 - Long nets are buffered before routing, the design rules are repaired again
   after the antenna diodes, each SRAM address and mask pin gets a `buf_8`
   beside it, and the routed-database repair locks the cells it leaves
   alone. R03's routes converged in every round.
 - After R03, every switching port gets a `buf_4`, the SRAM pin buffers get
-  their supplies before dont_touch, and the routed repairs scale the
-  nominal extraction to the corner that sign-off reads and run at both
-  corners (R03 record, section 3).
+  their supplies before dont_touch, and the routed repairs run at both
+  corners. Sign-off run R05a confirms the first two: port buffers, grid and
+  IR drop pass.
+- The routed repairs and the SPEF views extract with the kit's OpenRCX
+  rules at maximum RC for ss, minimum for ff and nominal for tt, as
+  sign-off does. R04's nominal rules scaled by 1.11 read -1.40 ns before
+  repair; R05's maximum-RC rules read -0.59 ns (R05 record).
+- The detailed-route stage repairs setup once more on its incremental
+  routes after the diodes: -0.34 ns to +0.11 ns on the global-route
+  estimate in R05.
+- Clock-pin slew: 1 pin over in R05a against 877 in R03. That pin is a
+  late port register that the tree raised onto a trunk net; the tree now
+  raises registers only onto nets of at most 8 pins (checked at the tree
+  stage on R05's placement, not yet signed off).
 - The floorplan check lists the registers on SRAM pins and fails on an
   asynchronous reset (finding R12). The timing models carry the AXI4-Lite
   arcs, counted from `core_clk`, and a script fails a model that lacks an
@@ -139,21 +151,26 @@ Since R01 (records C02, R02, R03, R04, C03, E01 to E04):
 
 Open, each sign-off miss with its figure in `signoff/pending`:
 
-- R03's misses: setup -0.35 ns at ss, hold -0.09 ns at tt and ff, port skew
-  0.93 ns, clock-pin slew 290 ps at tt, 439 slew pins, 80 unbuffered ports,
-  one antenna net, and the open supplies of the SRAM pin buffers, which
-  also stopped the IR-drop analysis. No sign-off run has judged the fixes
-  after R03 yet: the pass that carries them (R04) reached the routed repair,
-  whose router rounds on the scaled extraction were still converging after
-  two hours (R04 record).
-- The zone-width ECO's route has not converged in any trial (2,134
-  violations after eight passes in the best, E04), and its new logic
-  misses setup by 4.1 to 4.8 ns on placement estimates, for causes that the
+- R05a's misses: setup -0.62 ns at ss on 4 endpoints, hold and removal at
+  every corner, 289 slew pins and 11 antenna nets, all on a database that
+  had no routed repair, and two that no routed repair touches: `core_clk`
+  port skew 0.90 ns at ss and one clock pin at 373 ps.
+- The routed repair rounds converge too slowly to fit a working day. R05's
+  slow-corner round rerouted 1,260 nets and its router needed all 24
+  passes to reach 14 violations, the last ones about 9 minutes each on
+  about 1.6 cores; its antenna round started again from 3,345. R04's
+  stalled the same way, so no pass since R03 has finished its routed
+  repairs, and no `make signoff` has given its closing line.
+- The clock trees' inner nets carry 0.44 to 0.51 pF after routing against
+  the 0.35 pF the tree builds for, so their stages take 0.9 to 1.1 ns at
+  ss and 42 of the 289 slew misses are clock-buffer inputs. On the worst
+  setup path the launch clock arrives 1.44 ns after the capture clock.
+- The zone-width ECO's incremental route never converged (E04). The stage
+  now routes the whole block again from a fresh global route after the
+  patch; a trial of that on R05a's database had not finished at landing.
+  Its new logic misses setup by 4.4 ns after resizing, for causes that the
   300-cell limit leaves no room to mend (E04, section 4). Its GDS, views,
   sign-off and release are not made.
-- R03's `make signoff` goes on to the ECO steps after the base's checks, and
-  they had not finished when these figures were taken, so no `make signoff`
-  has yet given its closing line.
 - SRAM timing at the slow and fast corners rests on the kit's typical view
   with a 10% derate, so every SRAM figure is an estimate.
 - The bench takes 33 to 43 s under the sign-off command depending on load,
