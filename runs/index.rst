@@ -33,6 +33,8 @@ T01 and the kit's KLayout deck from R01 on.
    C03    port registers and leaf loads     clock tree   see C03  see C03  n/a      n/a       n/a    n/a
    E04    ECO placement and route trials    detailed rt  -4.80    n/a      n/a      n/a       n/a    291 cells added
    R04    fourth full pass, R03's fixes     routed rep.  -1.40    -21.20   -0.58    0         n/a    not recorded
+   R05    fifth pass, RC rules, pre-route   routed rep.  -0.59    -1.72    -0.37    0         n/a    not recorded
+   R05a   sign-off of R05's detailed route  sign-off     -0.62    -1.79    -0.19    0         0      575,501 um2
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
@@ -42,7 +44,9 @@ stopped in detailed route; E02's are placement estimates of the patched
 database, whose route did not converge, and E04's the same for the net-pull
 trial on R01's database. R04's are its routed repair's own reading before
 repair, at ss on the scaled extraction (hold at ss too), since the pass had
-not reached sign-off. From R01 on the
+not reached sign-off; R05's likewise, on the kit's maximum-RC extraction.
+R05a signed off R05's detailed-route database, which had no routed repair.
+From R01 on the
 figures are the sign-off command's, with extracted parasitics, and the hold
 column is the fast corner's; R01 also misses hold by 0.83 ns at the slow
-corner. The main figures of R01 stand in ``signoff.csv``.
+corner. The main figures of R05a stand in ``signoff.csv``.

@@ -108,6 +108,29 @@ repair touches are judged here as they will stand:
   the capture register at 4.79 ns, so 1.44 ns of the path is skew between
   the ingest corner's branch and the coherence unit's.
 
+The project's own checks on the same database: the floorplan check passes,
+the scan shift simulation shifts every bit of the eight chains as sent (1,498
+cycles), and the four-state reset simulation leaves no control output
+unknown. The SRAM pin report (an estimate on the typical-only view) holds
+every address and mask pin within 0.15 ns at ss but three: ``tx_bank_0``
+``addr1`` at 0.587 ns and ``tx_bank_1`` ``addr1`` at 0.223 ns and
+``wmask0`` at 0.573 ns. The clock-group report at ss (``make clock-report``,
+one corner a session):
+
+.. code-block:: text
+
+   Group                  Clock     Corner  Pins      Min     Mean      Max     Skew   Offset
+   core_clk registers     core_clk  slow   7447    4.828    5.136    6.073    1.245   +0.000
+   SRAM clock pins        core_clk  slow     20    5.240    5.660    5.944    0.704   +0.523
+   refetch loop           core_clk  slow    536    4.838    5.121    5.706    0.868   -0.015
+   port registers         core_clk  slow    583    4.994    5.589    6.050    1.057   +0.452
+   acq_clk registers      acq_clk   slow    556    2.889    3.065    3.513    0.624   +0.000
+   cfg_clk registers      cfg_clk   slow    118    5.280    5.291    5.311    0.030   +0.000
+
+``cfg_clk`` lands 0.16 ns after the mean of ``core_clk`` at ss, against
+0.2 ns in R04. 42 of the 289 slew misses are inputs of clock buffers, at up
+to 1.01 ns.
+
 3 Open
 ======
 

@@ -36,10 +36,10 @@ unless stated otherwise.
 | Acquisition clock 40 MHz, asynchronous | Gray-pointer FIFO; crossings pass | R05a |
 | Port delays 8.75 ns (acq), 6.8 ns (image), 11.25 ns (AXI4-Lite) | in the SDC of both modes; every switching port buffered; **missed** port skew: `core_clk` port registers 0.90 ns from their mean at ss (at most 0.5; 0.48 at tt, 0.28 at ff); `acq_clk` 0.48 ns (at most 0.75) | R05a |
 | Modes func and shift at 25 MHz | both timed at three corners | R05a |
-| Full scan, clock gating | 8,121 scan flops in eight chains of one domain each; 62 test-enabled clock gates; scan shift simulation passes on the routed netlist | R03 |
+| Full scan, clock gating | 8,121 scan flops in eight chains of one domain each; 62 test-enabled clock gates; scan shift simulation passes on the routed netlist | R05a |
 | Clock trees (specification, section 2.3) | own recursive-bisection trees; **missed** clock-pin slew: 373 ps at tt on 1 of 8,121 pins (at most 150), where R03 had 877 pins over | R05a |
 | L outline, bounding box 3:2, notch lower right, 45% start | die 3833.64 x 2556.80 um, 7,351,388 um2 over the L; 44.94% at floorplan | P06 |
-| Pins: acquisition on notch edges, image left, AXI4-Lite and clocks top | floorplan check passes | R03 |
+| Pins: acquisition on notch edges, image left, AXI4-Lite and clocks top | floorplan check passes | R05a |
 | Signals on met1 to met4, grid on met4 and met5 | routing check passes, 0 router violations, 3,819 mm of signal wire | R05a |
 | Slew, capacitance, antennas | **missed** without the routed repairs: 289 pins over 0.75 ns at ss (worst 1.01 ns, 42 of them clock-buffer inputs); capacitance met; 11 nets over the antenna ratio (worst 987.8 against 400) | R05a |
 | Static IR drop within 3% per rail, 6 mW per SRAM | 1.69% on VDD, 1.84% on VSS; every supply pin connected | R05a |
@@ -106,7 +106,9 @@ equivalence, bench, crossings, coverage, placement, parasitics, corners,
 macros, power, mutants, constraints, exceptions, SDC, routing, RTL, LVS,
 DRC and goals pass, and so do the gate simulations of the workload on the
 synthesized and routed netlists. Grid and IR pass except that their pending
-rows from R03 no longer match a miss.
+rows from R03 no longer match a miss. On R05a's routed netlist the eight
+scan chains shift every bit, the four-state reset simulation leaves no
+control output unknown, and the floorplan check passes.
 
 Since R01 (records C02, R02 to R05, C03, E01 to E04):
 
