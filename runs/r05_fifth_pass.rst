@@ -140,6 +140,13 @@ to 1.01 ns.
   1,185, 1,161, 1,020, 386, 267, 206, 117, 117, 116, 116, 116, 44, 29 and
   28 in its passes. Each pass near the end took about 9 minutes at about
   1.6 cores, because the leftovers sat in a few tiles.
+- The 14 violations left by that round's first router call (its DRC
+  report) all lie within about 25 x 15 um, at x 1,135 to 1,158 um and y 1,461
+  to 1,476 um, in the coherence terms, where E04's ECO trials also left
+  their leftovers. The routed repairs stall in that one spot of dense pin
+  access, so the next pass needs room there (cell padding or a partial
+  blockage over the coherence terms) more than a higher bound on the
+  router's passes.
 - The next tree needs a lower load per inner net, so that the inner slews
   and the branch delays hold after routing, and no register raised onto a
   trunk net.
