@@ -143,10 +143,14 @@ to 1.01 ns.
 - The 14 violations left by that round's first router call (its DRC
   report) all lie within about 25 x 15 um, at x 1,135 to 1,158 um and y 1,461
   to 1,476 um, in the coherence terms, where E04's ECO trials also left
-  their leftovers. The routed repairs stall in that one spot of dense pin
-  access, so the next pass needs room there (cell padding or a partial
-  blockage over the coherence terms) more than a higher bound on the
-  router's passes.
+  their leftovers. Counted on R05a's database without fill, the cells
+  there cover only 28% of a 50 x 40 um window round the spot and 34% of a
+  300 x 250 um window round that, but the larger window holds 517 antenna
+  diodes and 636 repair buffers beside 232 cells of the coherence terms
+  themselves. The routed repairs stall in that one spot of dense wiring and
+  pin access, so the next pass needs fewer diodes and wires there (jumpers
+  or buffers before diodes, more room over the coherence terms) more than
+  a higher bound on the router's passes.
 - The next tree needs a lower load per inner net, so that the inner slews
   and the branch delays hold after routing, and no register raised onto a
   trunk net.
