@@ -138,8 +138,14 @@ to 1.01 ns.
   resized for slew, 47 buffers, 36 hold buffers, 15 sized for setup) and
   its router went 27,336, 11,418, 9,763, 4,538, 2,664, 1,973, 1,314,
   1,185, 1,161, 1,020, 386, 267, 206, 117, 117, 116, 116, 116, 44, 29 and
-  28 in its passes. Each pass near the end took about 9 minutes at about
-  1.6 cores, because the leftovers sat in a few tiles.
+  28 in its passes, and ended its bound of 24 at 14. Each pass near the
+  end took about 9 minutes at about 1.6 cores, because the leftovers sat
+  in a few tiles. 58 nets then broke the antenna rule; their repair put in
+  263 diodes, and the router round after it went 3,345, 933, 627, 355, 245,
+  225, 220, 202, 194, 191, 189, 189, 185 (five times) and 851 in 18
+  passes. The pass was stopped there, 2 h 17 min into the round, as R04's
+  had stalled in the same way; its fast-corner round, GDS and sign-off
+  were not reached.
 - The 14 violations left by that round's first router call (its DRC
   report) all lie within about 25 x 15 um, at x 1,135 to 1,158 um and y 1,461
   to 1,476 um, in the coherence terms, where E04's ECO trials also left
