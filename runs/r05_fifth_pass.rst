@@ -143,7 +143,7 @@ to 1.01 ns.
   in a few tiles. 58 nets then broke the antenna rule; their repair put in
   263 diodes, and the router round after it went 3,345, 933, 627, 355, 245,
   225, 220, 202, 194, 191, 189, 189, 185 (five times) and 851 in 18
-  passes. The pass was stopped there, 2 h 17 min into the round, as R04's
+  passes. The pass was stopped there, 2 h 17 min into the stage, as R04's
   had stalled in the same way; its fast-corner round, GDS and sign-off
   were not reached.
 - The 14 violations left by that round's first router call (its DRC

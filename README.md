@@ -160,8 +160,8 @@ Open, each sign-off miss with its figure in `signoff/pending`:
 - The routed repair rounds converge too slowly to fit a working day. R05's
   slow-corner round rerouted 1,260 nets and its router needed all 24
   passes to reach 14 violations, the last ones about 9 minutes each on
-  about 1.6 cores; its antenna round started again from 3,345. R04's
-  stalled the same way, so no pass since R03 has finished its routed
+  about 1.6 cores; its antenna round went from 3,345 to 185 and stuck
+  there, and the pass was stopped. R04's stalled the same way, so no pass since R03 has finished its routed
   repairs, and no `make signoff` has given its closing line.
 - The clock trees' inner nets carry 0.44 to 0.51 pF after routing against
   the 0.35 pF the tree builds for, so their stages take 0.9 to 1.1 ns at
