@@ -100,18 +100,48 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# ROUTE_REPAIR_SCOPE = changed reroutes only those nets. In R04 and R05 that
+# router round stalled at 14 to 185 violations in one dense spot of the
+# coherence terms, a few tiles at a time. ROUTE_REPAIR_SCOPE = all takes
+# every signal net's wires off and routes the block again from a fresh
+# global route, which converged from 45,055 violations to none in nine
+# passes in the ECO trial E05 and from 46,037 in R05's own first route.
+set scope $::env(ROUTE_REPAIR_SCOPE)
+if {$scope ni {changed all}} {
+  error "ROUTE_REPAIR_SCOPE is '$scope', not changed or all"
+}
+if {$scope eq "all"} {
+  global_route -end_incremental
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "Nets routed again: [dict size $touched]"
-global_route -end_incremental
+puts "Nets routed again: [dict size $touched] (scope $scope)"
+if {$scope eq "all"} {
+  foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -verbose -allow_congestion \
+    -congestion_report_file $::env(BUILD_DIR)/reports/${repair_output}_congestion.rpt
+  set iterations $::env(ROUTE_ITERATIONS)
+} else {
+  global_route -end_incremental
+  set iterations $::env(ROUTE_REROUTE_ITERATIONS)
+}
 
 detailed_route \
   -output_drc $::env(BUILD_DIR)/reports/${repair_output}_drc.rpt \
-  -droute_end_iter $::env(ROUTE_REROUTE_ITERATIONS) \
+  -droute_end_iter $iterations \
   -verbose 1
 if {[check_antennas -report_file $::env(BUILD_DIR)/reports/${repair_output}_antennas.rpt]} {
   repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
