@@ -259,15 +259,17 @@ export RCX_RULES_MAX      = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
 export RCX_RULES_MIN      = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 export RCX_RULES_NOM      = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
 export ROUTE_SETUP_MARGIN = 0.05
-# Whole-block route after each repair round (see route_repair.tcl)
-export ROUTE_REPAIR_SCOPE ?= all
+# Whole-block route after each repair round, and the capacity that its
+# global route keeps back on met1 to met4 (see route_repair.tcl)
+export ROUTE_REPAIR_SCOPE  ?= all
+export REROUTE_ADJUSTMENTS  = 0.15 0.1 0.05 0.05
 export ROUTE_HOLD_MARGIN  = 0.05
 
 # Both rounds run. In R03, which stopped after the slow-corner round, hold
 # missed by 0.09 ns at tt and ff on 29 and 65 endpoints.
 export FINAL_INPUT ?= route_hold
 
-ROUTE_REPAIR_SETTINGS = RCX_RULES_MAX RCX_RULES_MIN ROUTE_REPAIR_SCOPE ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN SLEW_MARGIN MAX_BUFFER_PERCENT ROUTE_REROUTE_ITERATIONS \
+ROUTE_REPAIR_SETTINGS = RCX_RULES_MAX RCX_RULES_MIN ROUTE_REPAIR_SCOPE REROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN SLEW_MARGIN MAX_BUFFER_PERCENT ROUTE_REROUTE_ITERATIONS \
                         PLACE_PADDING TIE_CELL_PADDING ROUTE_ITERATIONS DIODE_CELL \
                         ANTENNA_ITERATIONS ANTENNA_MARGIN
 

@@ -619,13 +619,16 @@ set file [open $folder/reports/eco_nets.txt w]
 puts $file [join [lsort [dict keys $touched]] \n]
 close $file
 if {$scope eq "all"} {
-  foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUSTMENTS) {
+  # With the base's adjustments this route overflowed by 194 on met2 to
+  # met4 in E05 and by 122 in R05b, after the diodes and repairs that the
+  # base's own global route had not yet seen. The detailed router cleared
+  # that, but the antenna repair after it saves its guides as congested and
+  # the next router call stops (DRT-0352), so the whole-block route keeps
+  # back less capacity, to route without overflow.
+  foreach layer {met1 met2 met3 met4} adjustment $::env(REROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  # On R05's database this route overflowed by 194 on met2 to met4 (the
-  # base's by none, before its diodes and repairs), which the detailed
-  # router is left to clear.
-  global_route -verbose -allow_congestion -congestion_report_file $folder/reports/eco_congestion.rpt
+  global_route -verbose -congestion_report_file $folder/reports/eco_congestion.rpt
   set iterations $::env(ROUTE_ITERATIONS)
 } else {
   global_route -end_incremental
