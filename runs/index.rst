@@ -35,6 +35,8 @@ T01 and the kit's KLayout deck from R01 on.
    R04    fourth full pass, R03's fixes     routed rep.  -1.40    -21.20   -0.58    0         n/a    not recorded
    R05    fifth pass, RC rules, pre-route   routed rep.  -0.59    -1.72    -0.37    0         n/a    not recorded
    R05a   sign-off of R05's detailed route  sign-off     -0.62    -1.79    -0.19    0         0      575,501 um2
+   E05    ECO, whole-block route, R05a      detailed rt  -4.37    -174.87  n/a      194/0     n/a    291 cells added
+   R05b   routed repair, whole-block route  detailed rt  -0.59    -1.72    -0.37    122       n/a    not recorded
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
@@ -45,7 +47,10 @@ database, whose route did not converge, and E04's the same for the net-pull
 trial on R01's database. R04's are its routed repair's own reading before
 repair, at ss on the scaled extraction (hold at ss too), since the pass had
 not reached sign-off; R05's likewise, on the kit's maximum-RC extraction.
-R05a signed off R05's detailed-route database, which had no routed repair.
+R05a signed off R05's detailed-route database, which had no routed repair. E05's figures
+are the ECO's placement estimates after resizing, its overflow that of the
+first and the second trial; R05b's are its repair's reading before repair,
+as R05's, and its overflow that of its whole-block global route.
 From R01 on the
 figures are the sign-off command's, with extracted parasitics, and the hold
 column is the fast corner's; R01 also misses hold by 0.83 ns at the slow
