@@ -138,6 +138,13 @@ if {$scope eq "all"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -verbose -congestion_report_file $::env(BUILD_DIR)/reports/${repair_output}_congestion.rpt
+  # A whole-block route breaks the antenna rule anew: 542 nets in R05b and
+  # 582 in E05 after the router, whose diodes then sent the router back
+  # over the block. They are repaired on the global routes first, as in
+  # the global-route stage, so that the router lays the diodes' wires too.
+  repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(ANTENNA_MARGIN)
+  check_placement -verbose
   set iterations $::env(ROUTE_ITERATIONS)
 } else {
   global_route -end_incremental
