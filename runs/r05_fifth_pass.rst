@@ -131,7 +131,33 @@ one corner a session):
 0.2 ns in R04. 42 of the 289 slew misses are inputs of clock buffers, at up
 to 1.01 ns.
 
-3 Open
+3 Routed repair with a whole-block route (R05b)
+================================================
+
+R05b ran the slow-corner round again on R05's detailed-route database, in a
+clone of commit ``30f970c`` with the tree stage of ``1e5ad4c`` so that no
+earlier stage changed. The repair was R05's (-0.59 ns, TNS -1.72 ns, hold
+-0.37 ns and 288 slew pins before it); after it, all 53,145 signal nets
+lost their wires and the block was routed again from a fresh global route.
+
+- Global route with the base's adjustments overflowed by 122, which was
+  allowed.
+- The router went 41,796, 18,569, 17,293, 2,086, 303, 162, 125, 33, 16 and
+  0 in ten passes, about 25 minutes, where the incremental round of R05
+  had needed 24 passes to reach 14.
+- 542 nets then broke the antenna rule (601 pins), and their repair put in
+  2,521 diodes and 35 jumpers.
+- The router call after the diodes stopped at once with DRT-0352, because
+  the antenna repair had saved the guides of an overflowed route as
+  congested.
+
+The whole-block reroute now keeps back less capacity
+(``REROUTE_ADJUSTMENTS``), which routed the ECO trial E05 without overflow,
+and repairs antennas on the global routes before the router. A third trial
+of the round with both was started at 02:00 and is reported in the closing
+section if it finished.
+
+4 Open
 ======
 
 - The slow-corner repair round of R05 rerouted 1,260 nets (325 cells
