@@ -49,3 +49,17 @@ of 0.15, 0.1, 0.05 and 0.05 on met1 to met4, against the base's 0.3, 0.25,
 0.1 and 0.1) and no longer allows overflow, so that it stops at once
 rather than after the router if it overflows. The routed repairs' own
 whole-block route (R05b) takes the same setting.
+
+The second trial's global route had no overflow (17.3% of the capacity
+used). Its router went 58,799, 35,571 and 32,368 in its first three passes,
+slower than the first trial's, and it was stopped there for a third trial,
+since R05b had shown in the meantime that the antenna round after a
+whole-block route starts from more than 500 nets.
+
+4 Third trial
+=============
+
+The whole-block route now also repairs antennas on its global routes
+before the router, as the global-route stage does. The third trial was
+started at 02:00; its figures follow if it got that far.
+

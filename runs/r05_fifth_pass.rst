@@ -153,9 +153,9 @@ lost their wires and the block was routed again from a fresh global route.
 
 The whole-block reroute now keeps back less capacity
 (``REROUTE_ADJUSTMENTS``), which routed the ECO trial E05 without overflow,
-and repairs antennas on the global routes before the router. A third trial
-of the round with both was started at 02:00 and is reported in the closing
-section if it finished.
+and repairs antennas on the global routes before the router. A second trial
+of the round with both (R05c) was started at 02:00; section 4 gives how
+far it got.
 
 4 Open
 ======

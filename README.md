@@ -67,7 +67,7 @@ holds every result and is made afresh by the commands below.
 | `make floorplan` | floorplan, macros, pins, taps and power grid |
 | `make place` | through detailed placement, with `build/nakusp_tfm/reports/place.txt` |
 | `make cts`, `make global-route`, `make route` | clock trees and fast-corner hold repair, global route with antenna repair, detailed route |
-| `make final` | setup, slew and hold repair on the routed database at the slow corner (`route_setup`) and hold at the fast corner (`route_hold`), fill cells, and the GDS (`build/nakusp_tfm/nakusp_tfm.gds`); `FINAL_INPUT=route_setup` skips the fast-corner round, `FINAL_INPUT=detail_route` both |
+| `make final` | setup, slew and hold repair on the routed database at the slow corner (`route_setup`) and hold at the fast corner (`route_hold`), fill cells, and the GDS (`build/nakusp_tfm/nakusp_tfm.gds`); `FINAL_INPUT=route_setup` skips the fast-corner round, `FINAL_INPUT=detail_route` both; after each repair the rounds route the whole block again (`ROUTE_REPAIR_SCOPE=all`, or `changed` for the repaired nets only) |
 | `make views` | LEF abstract, Liberty at ss and ff, netlist, SPEF at ss, ff and tt (maximum, minimum and nominal RC), and SDC in `build/nakusp_tfm/views/` |
 | `make clock-report CLOCK_STAGE=final` | insertion delay and skew by sink group, one corner a session |
 | `make check-floorplan` | holds a placed or routed database (`PLACED_DB=`) to the floorplan and scan targets |
@@ -160,19 +160,29 @@ Open, each sign-off miss with its figure in `signoff/pending`:
 - The routed repair rounds converge too slowly to fit a working day. R05's
   slow-corner round rerouted 1,260 nets and its router needed all 24
   passes to reach 14 violations, the last ones about 9 minutes each on
-  about 1.6 cores; its antenna round went from 3,345 to 185 and stuck
-  there, and the pass was stopped. R04's stalled the same way, so no pass since R03 has finished its routed
-  repairs, and no `make signoff` has given its closing line.
+  about 1.6 cores, all within 25 x 15 um of the coherence terms; its
+  antenna round went from 3,345 to 185 and stuck there, and the pass was
+  stopped. R04's stalled the same way, so no pass since R03 has finished
+  its routed repairs, and no `make signoff` has given its closing line.
+  The rounds now route the whole block again after their repairs
+  (`ROUTE_REPAIR_SCOPE=all`): in R05b that route converged from 41,796
+  violations to none in ten passes, but its antenna round stopped on
+  congested guides (DRT-0352). The reroute now keeps back less capacity
+  and repairs antennas before the router; a trial of both (R05c) had not
+  finished at landing (R05 record, sections 3 and 4).
 - The clock trees' inner nets carry 0.44 to 0.51 pF after routing against
   the 0.35 pF the tree builds for, so their stages take 0.9 to 1.1 ns at
   ss and 42 of the 289 slew misses are clock-buffer inputs. On the worst
   setup path the launch clock arrives 1.44 ns after the capture clock.
 - The zone-width ECO's incremental route never converged (E04). The stage
-  now routes the whole block again from a fresh global route after the
-  patch; a trial of that on R05a's database had not finished at landing.
-  Its new logic misses setup by 4.4 ns after resizing, for causes that the
-  300-cell limit leaves no room to mend (E04, section 4). Its GDS, views,
-  sign-off and release are not made.
+  now routes the whole block again after the patch (E05): on R05a's
+  database that route went from 45,055 violations to none in nine passes,
+  but the antenna round after it stopped on congested guides. The fixes
+  named above for the routed repairs serve the ECO too; their trial had
+  not finished at landing. The new logic misses setup by 4.4 ns after
+  resizing, for causes that the 300-cell limit leaves no room to mend
+  (E04, section 4). The ECO's GDS, views, sign-off and release are not
+  made.
 - SRAM timing at the slow and fast corners rests on the kit's typical view
   with a 10% derate, so every SRAM figure is an estimate.
 - The bench takes 33 to 43 s under the sign-off command depending on load,
