@@ -60,6 +60,12 @@ whole-block route starts from more than 500 nets.
 =============
 
 The whole-block route now also repairs antennas on its global routes
-before the router, as the global-route stage does. The third trial was
-started at 02:00; its figures follow if it got that far.
+before the router, as the global-route stage does. The third trial (commit
+``6eb9ed3``, from 02:00) routed globally without overflow, put in 2,537
+diodes before the router, and the router went 60,091, 37,334, 33,889,
+5,961, 1,343, 527, 257, 202, 175, 58, 12, 12 and 1 (sixteen times) to 0 in
+30 passes. 129 nets then broke the antenna rule (against 582 in the first
+trial), and the router round after their diodes went 14,105, 5,217 and
+4,537 in its first passes without DRT-0352. It was still running at
+landing, so the ECO's database, GDS, views and sign-off were not reached.
 

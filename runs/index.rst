@@ -37,6 +37,7 @@ T01 and the kit's KLayout deck from R01 on.
    R05a   sign-off of R05's detailed route  sign-off     -0.62    -1.79    -0.19    0         0      575,501 um2
    E05    ECO, whole-block route, R05a      detailed rt  -4.37    -174.87  n/a      194/0     n/a    291 cells added
    R05b   routed repair, whole-block route  detailed rt  -0.59    -1.72    -0.37    122       n/a    not recorded
+   R05c   R05b, fewer diodes after router   detailed rt  -0.59    -1.72    -0.37    0         n/a    not recorded
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width

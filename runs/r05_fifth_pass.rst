@@ -157,6 +157,16 @@ and repairs antennas on the global routes before the router. A second trial
 of the round with both (R05c) was started at 02:00; section 4 gives how
 far it got.
 
+R05c, the second trial, from the same clone after a pull of commit
+``6eb9ed3`` (same tree stage), at 8 threads under ``nice``: the global route
+had no overflow and its antenna repair put in 2,431 diodes before the
+router. The router went 56,271, 34,250, 31,884, 4,795, 1,085, 446, 208, 167,
+109, 99, 48, 22, 10, 5, 5, 4, 4, 7, 3, 3, 2, 2 and 0 in 23 passes, about 45
+minutes beside two other runs. 94 nets then broke the antenna rule
+(against 542 in R05b), and the router round after their diodes started at
+3,413 without DRT-0352. It was still running at landing, so R05c reached
+neither its fast-corner round nor sign-off.
+
 4 Open
 ======
 

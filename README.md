@@ -168,8 +168,9 @@ Open, each sign-off miss with its figure in `signoff/pending`:
   (`ROUTE_REPAIR_SCOPE=all`): in R05b that route converged from 41,796
   violations to none in ten passes, but its antenna round stopped on
   congested guides (DRT-0352). The reroute now keeps back less capacity
-  and repairs antennas before the router; a trial of both (R05c) had not
-  finished at landing (R05 record, sections 3 and 4).
+  and repairs antennas before the router: in R05c that route converged to
+  none in 23 passes and left 94 antenna nets, whose router round was
+  still running at landing (R05 record, section 3).
 - The clock trees' inner nets carry 0.44 to 0.51 pF after routing against
   the 0.35 pF the tree builds for, so their stages take 0.9 to 1.1 ns at
   ss and 42 of the 289 slew misses are clock-buffer inputs. On the worst
@@ -177,9 +178,10 @@ Open, each sign-off miss with its figure in `signoff/pending`:
 - The zone-width ECO's incremental route never converged (E04). The stage
   now routes the whole block again after the patch (E05): on R05a's
   database that route went from 45,055 violations to none in nine passes,
-  but the antenna round after it stopped on congested guides. The fixes
-  named above for the routed repairs serve the ECO too; their trial had
-  not finished at landing. The new logic misses setup by 4.4 ns after
+  but the antenna round after it stopped on congested guides. With the
+  fixes named above, the third trial's route converged to none in 30
+  passes and left 129 antenna nets, whose router round was still running
+  at landing. The new logic misses setup by 4.4 ns after
   resizing, for causes that the 300-cell limit leaves no room to mend
   (E04, section 4). The ECO's GDS, views, sign-off and release are not
   made.
