@@ -63,8 +63,8 @@ $(eval $(call stage,cts,$(BUILD_DIR)/detail_place.stamp $(CONSTRAINTS),$(CTS_SET
 $(eval $(call stage,hold,$(BUILD_DIR)/cts.stamp $(CONSTRAINTS),$(HOLD_SETTINGS)))
 $(eval $(call stage,global_route,$(BUILD_DIR)/hold.stamp $(CONSTRAINTS),$(GLOBAL_ROUTE_SETTINGS)))
 $(eval $(call stage,detail_route,$(BUILD_DIR)/global_route.stamp $(CONSTRAINTS),$(DETAIL_ROUTE_SETTINGS)))
-$(eval $(call stage,route_setup,$(BUILD_DIR)/detail_route.stamp flow/scripts/route_repair.tcl flow/scripts/extract.tcl $(CONSTRAINTS),$(ROUTE_REPAIR_SETTINGS)))
-$(eval $(call stage,route_hold,$(BUILD_DIR)/route_setup.stamp flow/scripts/route_repair.tcl flow/scripts/extract.tcl $(CONSTRAINTS),$(ROUTE_REPAIR_SETTINGS)))
+$(eval $(call stage,route_setup,$(BUILD_DIR)/detail_route.stamp flow/scripts/route_repair.tcl flow/scripts/route_clean.tcl flow/scripts/extract.tcl $(CONSTRAINTS),$(ROUTE_REPAIR_SETTINGS)))
+$(eval $(call stage,route_hold,$(BUILD_DIR)/route_setup.stamp flow/scripts/route_repair.tcl flow/scripts/route_clean.tcl flow/scripts/extract.tcl $(CONSTRAINTS),$(ROUTE_REPAIR_SETTINGS)))
 $(eval $(call stage,final,$(BUILD_DIR)/$(FINAL_INPUT).stamp flow/scripts/stream.sh,$(FINAL_SETTINGS)))
 
 # Stages run in order through the stamps, never through database dates.

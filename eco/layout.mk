@@ -17,9 +17,9 @@ export ECO_PADDING           = 4
 export ECO_ROUTE            ?= 1
 export ECO_ROUTE_ITERATIONS  = 20
 export ECO_ROUTE_SCOPE      ?= all
-export ECO_ANTENNA_ROUNDS    = 2
 
-ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_patch.py $(STAGE_SCRIPTS)
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_finish.tcl flow/scripts/route_clean.tcl flow/scripts/eco_patch.py \
+               $(STAGE_SCRIPTS)
 
 .PHONY: eco eco-views
 

@@ -264,12 +264,16 @@ export ROUTE_SETUP_MARGIN = 0.05
 export ROUTE_REPAIR_SCOPE  ?= all
 export REROUTE_ADJUSTMENTS  = 0.15 0.1 0.05 0.05
 export ROUTE_HOLD_MARGIN  = 0.05
+# Router passes for the wires of the diodes that the routed database's last
+# antenna round puts in. R05c's round went 3,413, 792, 644, 63 and 14 in its
+# first five passes and then held at 14 (route_clean.tcl).
+export ROUTE_ANTENNA_ITERATIONS = 10
 
 # Both rounds run. In R03, which stopped after the slow-corner round, hold
 # missed by 0.09 ns at tt and ff on 29 and 65 endpoints.
 export FINAL_INPUT ?= route_hold
 
-ROUTE_REPAIR_SETTINGS = RCX_RULES_MAX RCX_RULES_MIN ROUTE_REPAIR_SCOPE REROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN SLEW_MARGIN MAX_BUFFER_PERCENT ROUTE_REROUTE_ITERATIONS \
+ROUTE_REPAIR_SETTINGS = RCX_RULES_MAX RCX_RULES_MIN ROUTE_REPAIR_SCOPE ROUTE_ANTENNA_ITERATIONS FINAL_INPUT REROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN SLEW_MARGIN MAX_BUFFER_PERCENT ROUTE_REROUTE_ITERATIONS \
                         PLACE_PADDING TIE_CELL_PADDING ROUTE_ITERATIONS DIODE_CELL \
                         ANTENNA_ITERATIONS ANTENNA_MARGIN
 

@@ -6,6 +6,7 @@
 # One corner is loaded, as in the repair stages on the routed database.
 set session_corners {slow}
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] route_clean.tcl]
 read_db $::env(ECO_START)
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
@@ -642,61 +643,31 @@ if {$scope eq "all"} {
   set iterations $::env(ECO_ROUTE_ITERATIONS)
 }
 
+set drc_report $folder/reports/eco_drc.rpt
 detailed_route \
-  -output_drc $folder/reports/eco_drc.rpt \
+  -output_drc $drc_report \
   -drc_report_iter_step $::env(ROUTE_REPORT_STEP) \
   -droute_end_iter $iterations \
   -verbose 1
-
-for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-  if {![check_antennas -report_file $folder/reports/eco_antennas.rpt]} {
-    break
-  }
-  repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
-    -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route \
-    -output_drc $folder/reports/eco_drc.rpt \
-    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
-    -verbose 1
-}
-check_antennas -report_file $folder/reports/eco_antennas.rpt
 if {![design_is_routed]} {
   error "nets left unrouted"
 }
+puts "Router violations left: [llength [drc_markers $drc_report]]"
 
-# ------------------------------------------------------------------------------
-# Fill and report
-# ------------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-estimate_parasitics -placement
-puts "== After routing"
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-set final_cells [logic_cells]
-set new_count 0
-set resized 0
-dict for {name master} $final_cells {
-  if {![dict exists $start_cells $name]} {
-    incr new_count
-  } elseif {[dict get $start_cells $name] ne $master} {
-    incr resized
-  }
+# One antenna round, which keeps the database before its diodes if it
+# leaves router violations (route_clean.tcl). Fill, the reports and the
+# final database are made from the database kept, in a session of its own.
+set kept ""
+antenna_round $folder/reports/eco_antennas.rpt $drc_report $folder/routed_before_antennas.odb kept
+if {$kept eq ""} {
+  write_db $folder/routed.odb
+} else {
+  file rename -force $kept $folder/routed.odb
 }
-set gone 0
+set file [open $folder/patch/start_cells.txt w]
 dict for {name master} $start_cells {
-  if {![dict exists $final_cells $name]} {
-    incr gone
-  }
+  puts $file [list $name $master]
 }
-puts "Cells added $new_count, removed $gone, resized $resized (budget $::env(ECO_CELL_BUDGET))"
-if {$new_count > $::env(ECO_CELL_BUDGET)} {
-  error "the ECO adds $new_count cells, over its budget of $::env(ECO_CELL_BUDGET)"
-}
-
-write_def $folder/final.def
-save_stage final
+close $file
+exec openroad -no_init -no_splash -exit [file join [file dirname [info script]] eco_finish.tcl] \
+  >@ stdout 2>@ stderr

@@ -8,6 +8,7 @@
 # at the slow corner, then hold at the fast corner.
 set session_corners [list $repair_corner]
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] route_clean.tcl]
 open_stage $repair_input
 set ::clock_tree_built 1
 read_constraints
@@ -151,21 +152,13 @@ if {$scope eq "all"} {
   set iterations $::env(ROUTE_REROUTE_ITERATIONS)
 }
 
-detailed_route \
-  -output_drc $::env(BUILD_DIR)/reports/${repair_output}_drc.rpt \
-  -droute_end_iter $iterations \
-  -verbose 1
-if {[check_antennas -report_file $::env(BUILD_DIR)/reports/${repair_output}_antennas.rpt]} {
-  repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
-    -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route \
-    -output_drc $::env(BUILD_DIR)/reports/${repair_output}_drc.rpt \
-    -droute_end_iter $::env(ROUTE_REROUTE_ITERATIONS) \
-    -verbose 1
-}
+set drc_report $::env(BUILD_DIR)/reports/${repair_output}_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
 if {![design_is_routed]} {
   error "nets left unrouted"
 }
+set left [llength [drc_markers $drc_report]]
+puts "Router violations left: $left"
 
 # ------------------------------------------------------------------------------
 # Report
@@ -181,4 +174,26 @@ report_tns -min
 puts "Slew violations         [sta::max_slew_violation_count]"
 report_design_area
 
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# The round runs where its database is kept: after the last repair round, or
+# after an incremental route. A whole-block route in the next round takes
+# every wire off again and repairs antennas on its own global routes.
+set kept ""
+if {$scope eq "changed" || $::env(FINAL_INPUT) eq $repair_output} {
+  antenna_round $::env(BUILD_DIR)/reports/${repair_output}_antennas.rpt $drc_report \
+    [stage_path $repair_output].before_antennas kept
+} else {
+  puts "Antenna nets after the router: [check_antennas -report_file $::env(BUILD_DIR)/reports/${repair_output}_antennas.rpt]\
+        (repaired in the next round's whole-block route)"
+}
+if {$kept ne ""} {
+  file rename -force $kept [stage_path $repair_output]
+  exit
+}
+if {![design_is_routed]} {
+  error "nets left unrouted"
+}
 save_stage $repair_output
