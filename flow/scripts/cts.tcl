@@ -34,6 +34,84 @@ foreach macro [macros] {
 delete_generated_clock [get_clocks s_axil_aclk]
 
 # ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# Spots for clock cells keep clear of the macros and inside the core L.
+set halo [expr {$::env(MACRO_HALO) + $::env(PORT_GAP) + 2.0}]
+set macro_boxes {}
+foreach macro [macros] {
+  lassign [box_microns [$macro getBBox]] x1 y1 x2 y2
+  lappend macro_boxes [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+}
+
+# Nearest point in the core L and clear of the macros
+proc free_spot {x y} {
+  set shape [outline]
+  dict with shape {}
+  set x [expr {min(max($x, $core_left + 5.0), $core_right - 5.0)}]
+  set y [expr {min(max($y, $core_bottom + 5.0), $core_top - 5.0)}]
+  if {$x > $core_notch_x - 5.0 && $y < $core_notch_y + 5.0} {
+    if {$x - $core_notch_x + 5.0 < $core_notch_y + 5.0 - $y} {
+      set x [expr {$core_notch_x - 5.0}]
+    } else {
+      set y [expr {$core_notch_y + 5.0}]
+    }
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    foreach box $::macro_boxes {
+      lassign $box bx1 by1 bx2 by2
+      if {$x > $bx1 && $x < $bx2 && $y > $by1 && $y < $by2} {
+        set moves [list [list [expr {$x - $bx1}] $bx1 $y] [list [expr {$bx2 - $x}] $bx2 $y] \
+                        [list [expr {$y - $by1}] $x $by1] [list [expr {$by2 - $y}] $x $by2]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# The placer leaves a clock gate beside its enable logic. In R06 the gate of
+# the coherence terms (1,088 registers) stood at (1247, 2007) um, 700 um from
+# the centre of its registers and at the edge of their box, and so did the
+# refetch decision's (448 registers). Their branches ran that far before
+# their first split, and the registers at the scan chain ends among them
+# were clocked up to 0.9 ns after the mean of core_clk's port registers.
+# A gate with at least CTS_GATE_MOVE_SINKS registers moves to the centre
+# of their box; the repair after the tree buffers its enable. In trial C04,
+# at global route, setup went from -0.40 to +0.06 ns, hold at ss from -0.49
+# to -0.09 ns and slew misses from 1,256 to 898 pins against R06.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[$gated getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [box_microns [[$iterm getInst] getBBox]] x1 y1 x2 y2
+    lappend xs [expr {($x1 + $x2) / 2.0}]
+    lappend ys [expr {($y1 + $y2) / 2.0}]
+  }
+  if {[llength $xs] < $::env(CTS_GATE_MOVE_SINKS)} {
+    continue
+  }
+  lassign [free_spot [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}] \
+                     [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]] x y
+  lassign [box_microns [$inst getBBox]] x1 y1 x2 y2
+  puts [format "Clock gate %s: %d registers, moved from (%.0f, %.0f) to (%.0f, %.0f) um" [$inst getName] \
+    [llength $xs] $x1 $y1 $x $y]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  incr gates_moved
+}
+puts "Clock gates moved: $gates_moved"
+
+# ------------------------------------------------------------------------------
 # Trunks
 # ------------------------------------------------------------------------------
 
@@ -162,39 +240,6 @@ lappend tree_roots {*}$trunk_ends
 # buffer drives each leaf group from the centre of its sinks. Levels above
 # get buffers where the load demands, the same levels on every branch, so
 # that branch delays match by structure.
-set halo [expr {$::env(MACRO_HALO) + $::env(PORT_GAP) + 2.0}]
-set macro_boxes {}
-foreach macro [macros] {
-  lassign [box_microns [$macro getBBox]] x1 y1 x2 y2
-  lappend macro_boxes [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
-}
-
-# Nearest point in the core L and clear of the macros
-proc free_spot {x y} {
-  set shape [outline]
-  dict with shape {}
-  set x [expr {min(max($x, $core_left + 5.0), $core_right - 5.0)}]
-  set y [expr {min(max($y, $core_bottom + 5.0), $core_top - 5.0)}]
-  if {$x > $core_notch_x - 5.0 && $y < $core_notch_y + 5.0} {
-    if {$x - $core_notch_x + 5.0 < $core_notch_y + 5.0 - $y} {
-      set x [expr {$core_notch_x - 5.0}]
-    } else {
-      set y [expr {$core_notch_y + 5.0}]
-    }
-  }
-  for {set round 0} {$round < 3} {incr round} {
-    foreach box $::macro_boxes {
-      lassign $box bx1 by1 bx2 by2
-      if {$x > $bx1 && $x < $bx2 && $y > $by1 && $y < $by2} {
-        set moves [list [list [expr {$x - $bx1}] $bx1 $y] [list [expr {$bx2 - $x}] $bx2 $y] \
-                        [list [expr {$y - $by1}] $x $by1] [list [expr {$by2 - $y}] $x $by2]]
-        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-      }
-    }
-  }
-  return [list $x $y]
-}
-
 proc split_sinks {sinks depth} {
   set id [incr ::tree_node]
   set xs [lmap sink $sinks {lindex $sink 1}]

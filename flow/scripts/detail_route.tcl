@@ -78,7 +78,15 @@ detailed_route \
 # round stalled at 245 violations from its ninth iteration on, at up to
 # three minutes an iteration, so it is bounded, and what it leaves is routed
 # again by the repair round on the routed database.
-if {[check_antennas -report_file $::env(BUILD_DIR)/reports/antennas_detail.rpt]} {
+#
+# When the next round routes the whole block again (ROUTE_REPAIR_SCOPE=all),
+# its global route repairs antennas and this round is left out: in R06 it
+# started from 158 nets and went 6,769, 1,847, 1,600, 556, 405, 356 and 356
+# in its first passes, for wires that the next round takes off.
+set antenna_nets [check_antennas -report_file $::env(BUILD_DIR)/reports/antennas_detail.rpt]
+if {$antenna_nets && $::env(ROUTE_REPAIR_SCOPE) eq "all" && $::env(FINAL_INPUT) ne "detail_route"} {
+  puts "Antenna nets after the router: $antenna_nets, left to the whole-block route of the next round"
+} elseif {$antenna_nets} {
   repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
     -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route \
