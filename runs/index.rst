@@ -38,6 +38,8 @@ T01 and the kit's KLayout deck from R01 on.
    E05    ECO, whole-block route, R05a      detailed rt  -4.37    -174.87  n/a      194/0     n/a    291 cells added
    R05b   routed repair, whole-block route  detailed rt  -0.59    -1.72    -0.37    122       n/a    not recorded
    R05c   R05b, fewer diodes after router   detailed rt  -0.59    -1.72    -0.37    0         n/a    not recorded
+   R06    sixth pass, stopped               detailed rt  -0.40    -3.59    -0.49    0         n/a    not recorded
+   C04    clock gates at register centres   global rt    +0.06    0.00     -0.09    0         n/a    not recorded
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
@@ -51,7 +53,9 @@ not reached sign-off; R05's likewise, on the kit's maximum-RC extraction.
 R05a signed off R05's detailed-route database, which had no routed repair. E05's figures
 are the ECO's placement estimates after resizing, its overflow that of the
 first and the second trial; R05b's are its repair's reading before repair,
-as R05's, and its overflow that of its whole-block global route.
+as R05's, and its overflow that of its whole-block global route. R06's and
+C04's are their global-route stages' own estimates at ss, hold at ss too;
+C04 ran at 6 threads.
 From R01 on the
 figures are the sign-off command's, with extracted parasitics, and the hold
 column is the fast corner's; R01 also misses hold by 0.83 ns at the slow
