@@ -274,6 +274,11 @@ export ROUTE_ANTENNA_ITERATIONS = 10
 # missed by 0.09 ns at tt and ff on 29 and 65 endpoints.
 export FINAL_INPUT ?= route_hold
 
+# After the fast-corner round, a last antenna round runs in a stage of its
+# own (route_antennas.tcl), and the final database comes from it.
+export FINAL_SOURCE = $(if $(filter route_hold,$(FINAL_INPUT)),route_antennas,$(FINAL_INPUT))
+ROUTE_ANTENNA_SETTINGS = DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN ROUTE_ANTENNA_ITERATIONS
+
 ROUTE_REPAIR_SETTINGS = RCX_RULES_MAX RCX_RULES_MIN ROUTE_REPAIR_SCOPE ROUTE_ANTENNA_ITERATIONS FINAL_INPUT REROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN SLEW_MARGIN MAX_BUFFER_PERCENT ROUTE_REROUTE_ITERATIONS \
                         PLACE_PADDING TIE_CELL_PADDING ROUTE_ITERATIONS DIODE_CELL \
                         ANTENNA_ITERATIONS ANTENNA_MARGIN
@@ -285,7 +290,7 @@ ROUTE_REPAIR_SETTINGS = RCX_RULES_MAX RCX_RULES_MIN ROUTE_REPAIR_SCOPE ROUTE_ANT
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
                     sky130_fd_sc_hd__fill_8
 
-FINAL_SETTINGS = FILL_CELLS FINAL_INPUT
+FINAL_SETTINGS = FILL_CELLS FINAL_INPUT FINAL_SOURCE
 
 # ------------------------------------------------------------------------------
 # Placement reports

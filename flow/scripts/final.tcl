@@ -4,7 +4,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
-open_stage $::env(FINAL_INPUT)
+open_stage $::env(FINAL_SOURCE)
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
