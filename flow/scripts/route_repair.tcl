@@ -138,6 +138,18 @@ if {$scope eq "all"} {
   foreach layer {met1 met2 met3 met4} adjustment $::env(REROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+  # The diodes of the earlier routes go too, since every wire goes. Kept,
+  # they piled up on the same nets round after round: in R07,
+  # sign_bank_3.dout1[21] carried 30 diodes and 208 fF against the macro
+  # pin's 27.56, and 404 of 789 slew misses at ss were diode pins.
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(DIODE_CELL)} {
+      odb::dbInst_destroy $inst
+      incr diodes
+    }
+  }
+  puts "Antenna diodes taken out: $diodes"
   global_route -verbose -congestion_report_file $::env(BUILD_DIR)/reports/${repair_output}_congestion.rpt
   # A whole-block route breaks the antenna rule anew: 542 nets in R05b and
   # 582 in E05 after the router, whose diodes then sent the router back
@@ -178,16 +190,19 @@ report_design_area
 # Antennas
 # ------------------------------------------------------------------------------
 
-# The round runs where its database is kept: after the last repair round, or
-# after an incremental route. A whole-block route in the next round takes
-# every wire off again and repairs antennas on its own global routes.
+# After an incremental route the round runs here. After a whole-block
+# route it runs in a session of its own: for the next round's
+# whole-block route, or for the last round in the route_antennas stage.
+# In R07 the fast-corner round's own antenna round, in this session, ended
+# its ten passes at 11 violations; the same round on its database in a
+# session of its own converged in five (route_antennas.tcl).
 set kept ""
-if {$scope eq "changed" || $::env(FINAL_INPUT) eq $repair_output} {
+if {$scope eq "changed"} {
   antenna_round $::env(BUILD_DIR)/reports/${repair_output}_antennas.rpt $drc_report \
     [stage_path $repair_output].before_antennas kept
 } else {
   puts "Antenna nets after the router: [check_antennas -report_file $::env(BUILD_DIR)/reports/${repair_output}_antennas.rpt]\
-        (repaired in the next round's whole-block route)"
+        (repaired in a session of its own)"
 }
 if {$kept ne ""} {
   file rename -force $kept [stage_path $repair_output]
