@@ -4,17 +4,17 @@ nakusp_tfm,bench_coherence_cycles,7069
 nakusp_tfm,bench_coherence_refetches,925
 nakusp_tfm,bench_frame_cycles,122127
 nakusp_tfm,bench_lanes,16
-nakusp_tfm,cell_area_um2,575501
+nakusp_tfm,cell_area_um2,586615
 nakusp_tfm,coherence_fetch_lane_cycles,98304
 nakusp_tfm,core_area_um2,9.66712e+06
 nakusp_tfm,die_area_um2,9.80185e+06
 nakusp_tfm,excepted_endpoints,642
 nakusp_tfm,exceptions,13
-nakusp_tfm,hold_slack_ns,-0.36641
+nakusp_tfm,hold_slack_ns,-0.004654
 nakusp_tfm,max_delays_ns,12.5
 nakusp_tfm,period_ns,12.5
-nakusp_tfm,power_mw,138.55
-nakusp_tfm,setup_slack_ns,-0.615824
+nakusp_tfm,power_mw,138.779
+nakusp_tfm,setup_slack_ns,-1.13845
 nakusp_tfm,synth_cells,37636
 nakusp_tfm,timed_endpoints,38704
-nakusp_tfm,wire_length_um,3.81936e+06
+nakusp_tfm,wire_length_um,3.86688e+06

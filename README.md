@@ -9,47 +9,48 @@ transmit-receive pairs. It is one flat block, `nakusp_tfm`, in sky130hd at
 on an L-shaped outline whose lower-right quarter is left to the receive
 front-end.
 
-<img src="runs/routed.png" width="480" alt="Routed layout of run R05">
+<img src="runs/routed.png" width="480" alt="Routed layout of run R07">
 
-The block is routed to GDS but **not signed off**. The last sign-off run
-(R05a, the detailed-route database of a clean clone of commit `1e5ad4c`,
-signed off before its routed repairs) passes 23 of its 29 checks, and every
-miss stands in `signoff/pending` with its figure. No `make signoff` has run
-to its closing line. The RTL is frozen at commit `d55b527` with a die of 3833.64 x 2556.80 um
-(7,351,388 um2 over the L). The zone-width revision exists as patches, a
-bench and an ECO stage whose patch passes equivalence, but its route has
-not converged and it misses setup.
+The block is routed to GDS but **not signed off**. The last sign-off run,
+R07 (`RECORD=1 make signoff` in a clean clone of commit `3b5cc72`, whose
+build folder held R06's identical stages up to detailed placement), is the
+first since R03 to run both routed repair rounds to their end. It passes
+25 of its checks and fails slack, clocks and electrical, with antenna open;
+every miss stands in `signoff/pending` with its figure and cause. The RTL is
+frozen at commit `d55b527` with a die of 3833.64 x 2556.80 um (7,351,388 um2
+over the L). The zone-width revision exists as patches, a bench and an ECO
+stage whose patch passes equivalence; R07's `make signoff` had reached the
+ECO stage at landing.
 
 ## Targets and results
 
-The figures come from sign-off run R05a on the detailed-route database of
-the frozen RTL, with no routed-database repair (records in `runs/`), at the
-slow corner (ss, 1.60 V, 100 C) for
-setup and at every corner for hold, with extracted parasitics and 5% OCV,
-unless stated otherwise.
+The figures come from sign-off run R07 (records in `runs/`), at the slow
+corner (ss, 1.60 V, 100 C) for setup and at every corner for hold, with
+extracted parasitics (maximum RC at ss, minimum at ff, nominal at tt) and 5%
+OCV, unless stated otherwise.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Core clock 80 MHz at ss with OCV, 375 ps setup uncertainty | **missed**: func WNS -0.62 ns, 4 endpoints, TNS -1.79 ns (`u_ingest.upper_pending` to `sign_csb0[1]`); the slow-corner routed repair reads +0.07 ns on maximum RC but has not reached sign-off (R05) | R05a |
-| Hold met at every corner, 50 ps uncertainty | **missed** without the routed repairs: -0.28 ns at ss (55 endpoints), -0.25 ns at tt (100), -0.19 ns at ff (122); removal -0.37 ns at ss on the reset synchronizer to `aborts` | R05a |
-| AXI4-Lite clock 40 MHz, divided, synchronous | `cfg_clk` from the divider's gate, forwarded on `s_axil_aclk`; its port registers within 0.014 ns of their mean at ss | R05a |
-| Acquisition clock 40 MHz, asynchronous | Gray-pointer FIFO; crossings pass | R05a |
-| Port delays 8.75 ns (acq), 6.8 ns (image), 11.25 ns (AXI4-Lite) | in the SDC of both modes; every switching port buffered; **missed** port skew: `core_clk` port registers 0.90 ns from their mean at ss (at most 0.5; 0.48 at tt, 0.28 at ff); `acq_clk` 0.48 ns (at most 0.75) | R05a |
-| Modes func and shift at 25 MHz | both timed at three corners | R05a |
-| Full scan, clock gating | 8,121 scan flops in eight chains of one domain each; 62 test-enabled clock gates; scan shift simulation passes on the routed netlist | R05a |
-| Clock trees (specification, section 2.3) | own recursive-bisection trees; **missed** clock-pin slew: 373 ps at tt on 1 of 8,121 pins (at most 150), where R03 had 877 pins over | R05a |
+| Core clock 80 MHz at ss with OCV, 375 ps setup uncertainty | **missed**: func WNS -1.14 ns, 17 endpoints, TNS -4.11 ns, all from the reset synchronizer `u_reset_core.u_sync.q`, behind a 1.14 ns delay cell that the fast-corner repair put there for removal | R07 |
+| Hold met at every corner, 50 ps uncertainty | **missed** by 5 ps at ff on 1 endpoint (`next_delay[447]` to `offset_stage[748]` SCD); +0.026 ns at tt, +0.235 ns at ss; removal met at every corner | R07 |
+| AXI4-Lite clock 40 MHz, divided, synchronous | `cfg_clk` from the divider's gate, forwarded on `s_axil_aclk`; its registers 5.019 to 5.139 ns at ss | R07 |
+| Acquisition clock 40 MHz, asynchronous | Gray-pointer FIFO; crossings pass | R07 |
+| Port delays 8.75 ns (acq), 6.8 ns (image), 11.25 ns (AXI4-Lite) | in the SDC of both modes; every switching port buffered; **missed** port skew: `core_clk` port registers up to 0.63 ns from their mean at ss (at most 0.5) | R07 |
+| Modes func and shift at 25 MHz | both timed at three corners | R07 |
+| Full scan, clock gating | 8,121 scan flops in eight chains of one domain each; 62 test-enabled clock gates; scan shift simulation passes on the routed netlist | R07 |
+| Clock trees (specification, section 2.3) | own recursive-bisection trees, clock gates at the centre of their registers; clock-pin slew 124 ps at tt (at most 150), met; core_clk 4.680 to 5.914 ns at ss (skew 1.235 ns) | R07 |
 | L outline, bounding box 3:2, notch lower right, 45% start | die 3833.64 x 2556.80 um, 7,351,388 um2 over the L; 44.94% at floorplan | P06 |
-| Pins: acquisition on notch edges, image left, AXI4-Lite and clocks top | floorplan check passes | R05a |
-| Signals on met1 to met4, grid on met4 and met5 | routing check passes, 0 router violations, 3,819 mm of signal wire | R05a |
-| Slew, capacitance, antennas | **missed** without the routed repairs: 289 pins over 0.75 ns at ss (worst 1.01 ns, 42 of them clock-buffer inputs); capacitance met; 11 nets over the antenna ratio (worst 987.8 against 400) | R05a |
-| Static IR drop within 3% per rail, 6 mW per SRAM | 1.69% on VDD, 1.84% on VSS; every supply pin connected | R05a |
-| DRC and LVS | kit's KLayout deck: 0 markers; LVS with Magic: clean (SRAMs as the kit's black boxes) | R05a |
-| Power, sustained workload | 138.6 mW at tt | R05a |
-| Amplitude pass 4 cycles per pixel per transmit (at most 6144) | 6144 cycles | R05a |
-| Coherence pass 4 cycles per pixel without refetches (at most 98,304 lane-cycles) | (7069 - 925) x 16 = 98,304 | R05a |
-| Every output beat on the base RTL's cycle | RTL and both netlists match the trace in the gate simulations | R05a |
-| Bench, coverage, mutants | 12 of 12 runs; coverage and mutant bars pass; survivors listed in B01 and R01 | R05a |
-| About 36,000 cells | 37,636 synthesized; 575,501 um2 of cells placed | R05a |
+| Pins: acquisition on notch edges, image left, AXI4-Lite and clocks top | floorplan check passes | R07 |
+| Signals on met1 to met4, grid on met4 and met5 | routing check passes, 0 router violations, 3,867 mm of signal wire | R07 |
+| Slew, capacitance, antennas | **missed**: 588 pins over 0.75 ns at ss (worst 2.77 ns), 404 of them antenna diodes; 95 capacitance misses (worst 208 fF on `sign_bank_3` `dout1[21]`, 30 diodes on that net); 146 nets over the antenna ratio | R07 |
+| Static IR drop within 3% per rail, 6 mW per SRAM | 1.84% worst rail (33.1 mV); every supply pin connected | R07 |
+| DRC and LVS | kit's KLayout deck: 0 markers; LVS with Magic: clean (SRAMs as the kit's black boxes) | R07 |
+| Power, sustained workload | 138.8 mW at tt | R07 |
+| Amplitude pass 4 cycles per pixel per transmit (at most 6144) | 6144 cycles | R07 |
+| Coherence pass 4 cycles per pixel without refetches (at most 98,304 lane-cycles) | (7069 - 925) x 16 = 98,304 | R07 |
+| Every output beat on the base RTL's cycle | RTL and both netlists match the trace in the gate simulations | R07 |
+| Bench, coverage, mutants | 12 of 12 runs; coverage and mutant bars pass; survivors listed in B01 and R01 | R07 |
+| About 36,000 cells | 37,636 synthesized, 35,528 logic cells after layout; 586,615 um2 of cells placed | R07 |
 
 ## Building
 
@@ -67,7 +68,7 @@ holds every result and is made afresh by the commands below.
 | `make floorplan` | floorplan, macros, pins, taps and power grid |
 | `make place` | through detailed placement, with `build/nakusp_tfm/reports/place.txt` |
 | `make cts`, `make global-route`, `make route` | clock trees and fast-corner hold repair, global route with antenna repair, detailed route |
-| `make final` | setup, slew and hold repair on the routed database at the slow corner (`route_setup`) and hold at the fast corner (`route_hold`), fill cells, and the GDS (`build/nakusp_tfm/nakusp_tfm.gds`); `FINAL_INPUT=route_setup` skips the fast-corner round, `FINAL_INPUT=detail_route` both; after each repair the rounds route the whole block again (`ROUTE_REPAIR_SCOPE=all`, or `changed` for the repaired nets only) |
+| `make final` | setup, slew and hold repair on the routed database at the slow corner (`route_setup`) and hold at the fast corner (`route_hold`), a last antenna round in a session of its own (`route_antennas`), fill cells, and the GDS (`build/nakusp_tfm/nakusp_tfm.gds`); `FINAL_INPUT=route_setup` skips the fast-corner round and the antenna stage, `FINAL_INPUT=detail_route` all three; after each repair the rounds route the whole block again (`ROUTE_REPAIR_SCOPE=all`, or `changed` for the repaired nets only) |
 | `make views` | LEF abstract, Liberty at ss and ff, netlist, SPEF at ss, ff and tt (maximum, minimum and nominal RC), and SDC in `build/nakusp_tfm/views/` |
 | `make clock-report CLOCK_STAGE=final` | insertion delay and skew by sink group, one corner a session |
 | `make check-floorplan` | holds a placed or routed database (`PLACED_DB=`) to the floorplan and scan targets |
@@ -82,8 +83,8 @@ Makefile), because the placer and the repairs give other results at another
 count. Run R01 was synthesized with 4 and laid out with 8, so it does not
 repeat exactly from a clean checkout. `make ci` runs the sign-off checks
 beside the flow to the placed database; `.ci/run` in a clean clone of commit
-`7befe49` with an empty HOME printed `CI: 6 passed, 0 failed` in 26.5 min,
-while two layout runs ran beside it (about 23 min alone at `38eeced`,
+`38b72f4` with an empty HOME printed `CI: 6 passed, 0 failed` in 28.7 min at
+low priority beside R07's routed repair (about 23 min alone at `38eeced`,
 33 min at R01). The zone-width revision and the
 reports have commands of their own.
 
@@ -101,46 +102,43 @@ Closed: the specification, interface and integration documents, the
 reference model, the RTL at 16 lanes (frozen at `d55b527`), the
 self-checking bench (12 runs), the coverage and mutant bars, the
 constraints of both modes, and a flow from synthesis to GDS with the
-hand-off views. In sign-off run R05a, lock, design, size, structure,
-equivalence, bench, crossings, coverage, placement, parasitics, corners,
-macros, power, mutants, constraints, exceptions, SDC, routing, RTL, LVS,
-DRC and goals pass, and so do the gate simulations of the workload on the
-synthesized and routed netlists. Grid and IR pass except that their pending
-rows from R03 no longer match a miss. On R05a's routed netlist the eight
-scan chains shift every bit, the four-state reset simulation leaves no
-control output unknown, and the floorplan check passes.
+hand-off views. In sign-off run R07, lock, design, bench, coverage,
+mutants, gate simulation, size, equivalence, RTL, structure, crossings,
+placement, macros, grid, routing, power, IR, DRC, LVS, corners,
+parasitics, SDC, constraints, exceptions and goals pass. On R07's routed
+netlist the eight scan chains shift every bit, the four-state reset
+simulation leaves no control output unknown, and the floorplan check
+passes.
 
-Since R01 (records C02, R02 to R05, C03, E01 to E04):
+Since R01 (records C02 to C04, R02 to R07, E01 to E05):
 
 - The clock trees are built by the flow's own script: recursive bisection
   of the sinks, buffered levels chosen by net load, each clock gate fed as
   many levels up as its own branch is deep, and its first buffer beside it
-  (specification, section 2.3). In R03, `core_clk` arrives at 4.76 to
-  5.96 ns at ss against 7.19 to 9.41 ns in R01. After R03, the leaves are
-  lighter, small gated branches get a leaf buffer, and the port registers
-  are balanced about their own mean (C03).
+  (specification, section 2.3). After R03, the leaves are lighter, small
+  gated branches get a leaf buffer, and the port registers are balanced
+  about their own mean (C03). After R06, each clock gate with at least 100
+  registers moves to the centre of their box before the trees: at global
+  route that took setup from -0.40 to +0.06 ns and hold at ss from -0.49
+  to -0.09 ns (C04). R07's clock-pin slew passes (124 ps at tt).
 - The shift constraints hold the resets inactive, as the scan protocol and
   the scan shift simulation do (integration notes, section 5). Removal
-  passed in both modes in R03, after its routed repair.
+  passes at every corner in R07, after its routed repair.
 - Long nets are buffered before routing, the design rules are repaired again
   after the antenna diodes, each SRAM address and mask pin gets a `buf_8`
-  beside it, and the routed-database repair locks the cells it leaves
-  alone. R03's routes converged in every round.
-- After R03, every switching port gets a `buf_4`, the SRAM pin buffers get
-  their supplies before dont_touch, and the routed repairs run at both
-  corners. Sign-off run R05a confirms the first two: port buffers, grid and
-  IR drop pass.
+  beside it, every switching port gets a `buf_4`, and the SRAM pin buffers
+  get their supplies before dont_touch; port buffers, grid and IR drop pass.
 - The routed repairs and the SPEF views extract with the kit's OpenRCX
   rules at maximum RC for ss, minimum for ff and nominal for tt, as
-  sign-off does. R04's nominal rules scaled by 1.11 read -1.40 ns before
-  repair; R05's maximum-RC rules read -0.59 ns (R05 record).
-- The detailed-route stage repairs setup once more on its incremental
-  routes after the diodes: -0.34 ns to +0.11 ns on the global-route
-  estimate in R05.
-- Clock-pin slew: 1 pin over in R05a against 877 in R03. That pin is a
-  late port register that the tree raised onto a trunk net; the tree now
-  raises registers only onto nets of at most 8 pins (checked at the tree
-  stage on R05's placement, not yet signed off).
+  sign-off does. The detailed-route stage repairs setup once more on its
+  incremental routes after the diodes (-0.59 to +0.12 ns in R07).
+- The routed repair rounds route the whole block again after their repairs
+  (`ROUTE_REPAIR_SCOPE=all`), with antenna repair on their global routes. In
+  R07 both rounds converged (13 and 30 router passes, about 45 minutes a
+  round), where R04 and R05 had stalled in one corner of an SRAM halo. The
+  antenna round that follows is bounded to 10 passes and keeps the
+  database from before its diodes if router violations are left
+  (`route_clean.tcl`); in R07 it did so, with 146 antenna nets.
 - The floorplan check lists the registers on SRAM pins and fails on an
   asynchronous reset (finding R12). The timing models carry the AXI4-Lite
   arcs, counted from `core_clk`, and a script fails a model that lacks an
@@ -153,42 +151,38 @@ Since R01 (records C02, R02 to R05, C03, E01 to E04):
 
 Open, each sign-off miss with its figure in `signoff/pending`:
 
-- R05a's misses: setup -0.62 ns at ss on 4 endpoints, hold and removal at
-  every corner, 289 slew pins and 11 antenna nets, all on a database that
-  had no routed repair, and two that no routed repair touches: `core_clk`
-  port skew 0.90 ns at ss and one clock pin at 373 ps.
-- The routed repair rounds converge too slowly to fit a working day. R05's
-  slow-corner round rerouted 1,260 nets and its router needed all 24
-  passes to reach 14 violations, the last ones about 9 minutes each on
-  about 1.6 cores, all within 25 x 15 um of the coherence terms; its
-  antenna round went from 3,345 to 185 and stuck there, and the pass was
-  stopped. R04's stalled the same way, so no pass since R03 has finished
-  its routed repairs, and no `make signoff` has given its closing line.
-  The rounds now route the whole block again after their repairs
-  (`ROUTE_REPAIR_SCOPE=all`): in R05b that route converged from 41,796
-  violations to none in ten passes, but its antenna round stopped on
-  congested guides (DRT-0352). The reroute now keeps back less capacity
-  and repairs antennas before the router: in R05c that route converged to
-  none in 23 passes and left 94 antenna nets, whose router round was
-  still running at landing (R05 record, section 3).
-- The clock trees' inner nets carry 0.44 to 0.51 pF after routing against
-  the 0.35 pF the tree builds for, so their stages take 0.9 to 1.1 ns at
-  ss and 42 of the 289 slew misses are clock-buffer inputs. On the worst
-  setup path the launch clock arrives 1.44 ns after the capture clock.
+- R07's misses and their causes (R07 record, section 3):
+  - setup -1.14 ns at ss on 17 endpoints, all behind the 1.14 ns delay cell
+    that the fast-corner round put at the reset synchronizer's output to
+    mend removal, with only the fast corner loaded;
+  - hold -5 ps at ff on one endpoint;
+  - 588 slew and 95 capacitance misses at ss, most of them on nets whose
+    antenna diodes piled up over three routes, and 31 behind `clkbuf_1`
+    wire buffers that the slow round put on nets it read without
+    parasitics;
+  - 146 antenna nets, from the fast round's antenna round, which did not
+    converge in its own session; on the same database in a session of its
+    own it converged in five passes and left 4;
+  - `core_clk` port skew 0.63 ns at ss (at most 0.5).
+- Commits `dd048da` and `d4bd6e7` take the diodes out before each
+  whole-block route and run the last antenna round in a stage of its own
+  (`route_antennas`). They have not yet been through a sign-off run. The
+  setup miss from the fast round's hold repair, the slow round's buffering
+  without parasitics and the port skew have no change yet.
+- No `make signoff` has printed its closing line: R07's was in the ECO
+  stage at landing.
 - The zone-width ECO's incremental route never converged (E04). The stage
-  now routes the whole block again after the patch (E05): on R05a's
-  database that route went from 45,055 violations to none in nine passes,
-  but the antenna round after it stopped on congested guides. With the
-  fixes named above, the third trial's route converged to none in 30
-  passes and left 129 antenna nets, whose router round was still running
-  at landing. The new logic misses setup by 4.4 ns after
-  resizing, for causes that the 300-cell limit leaves no room to mend
-  (E04, section 4). The ECO's GDS, views, sign-off and release are not
-  made.
+  routes the whole block again after the patch (E05), which converged on
+  R05a's database, but each whole-block route also repairs antennas, and
+  its diodes are new cells against the ECO's limit of 300 cells added or
+  moved. The new logic misses setup by 4.4 ns after resizing, for causes
+  that the 300-cell limit leaves no room to mend (E04, section 4). The
+  ECO's GDS, views, sign-off and release are not made.
 - SRAM timing at the slow and fast corners rests on the kit's typical view
-  with a 10% derate, so every SRAM figure is an estimate.
+  with a 10% derate, so every SRAM figure is an estimate; three SRAM pin
+  groups exceed the 0.15 ns pin limit on that view (R07 record).
 - The bench takes 33 to 43 s under the sign-off command depending on load,
-  against its 40 s budget.
+  against its 40 s budget; it took 50 s in a CI run beside a layout run.
 
 ## Contents
 
