@@ -4,9 +4,21 @@
 # ==============================================================================
 
 # Sourced by route_setup.tcl and route_hold.tcl, which set repair_corner,
-# repair_input and repair_output. One corner a session: setup, slews and hold
-# at the slow corner, then hold at the fast corner.
-set session_corners [list $repair_corner]
+# repair_input and repair_output: setup, slews and hold at the slow corner,
+# then hold at the fast corner.
+#
+# The fast round loads the slow corner too. With the fast corner alone, its
+# hold repair in R07 mended a removal miss with a 1.14 ns delay cell at the
+# reset synchronizer's output and broke setup at ss by that much on 17
+# endpoints, which it could not see. With both loaded, cfg_clk takes the
+# slow latency up to its divider at the fast corner as well, so the repair
+# may also mend hold misses on core_clk to cfg_clk paths that sign-off, one
+# corner at a time, does not see; setup at ss bounds those buffers.
+if {$repair_corner eq "fast"} {
+  set session_corners {slow fast}
+} else {
+  set session_corners {slow}
+}
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] route_clean.tcl]
 open_stage $repair_input
@@ -18,11 +30,15 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # ------------------------------------------------------------------------------
 
-set spef [file join $::env(BUILD_DIR) $repair_input.spef]
-set rules [expr {$repair_corner eq "slow" ? $::env(RCX_RULES_MAX) : $::env(RCX_RULES_MIN)}]
-exec env EXTRACT_STAGE=$repair_input EXTRACT_SPEF=$spef EXTRACT_RULES=$rules openroad -no_init -no_splash -exit \
-  [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
-read_spef $spef
+# Maximum RC at the slow corner and minimum at the fast, as sign-off reads
+# them, each extracted in a session of its own.
+foreach corner $session_corners {
+  set spef [file join $::env(BUILD_DIR) ${repair_input}_$corner.spef]
+  set rules [expr {$corner eq "slow" ? $::env(RCX_RULES_MAX) : $::env(RCX_RULES_MIN)}]
+  exec env EXTRACT_STAGE=$repair_input EXTRACT_SPEF=$spef EXTRACT_RULES=$rules openroad -no_init -no_splash -exit \
+    [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+  read_spef -corner $corner $spef
+}
 puts "== Before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -48,6 +64,13 @@ set pin_buffers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst 
 foreach name $pin_buffers {
   [$block findInst $name] setDoNotTouch 0
 }
+
+# New nets have no extracted parasitics (EST-0027), so the repairs read
+# them as wires of no length. In R07 the slow round's slew repair put
+# clkbuf_1, clkbuf_2, buf_1 and buf_2 cells on 40 such nets, some driving
+# 470 um once routed, up to 2.77 ns of slew at ss. Those cells are left out
+# here (ROUTE_REPAIR_DONT_USE).
+set_dont_use $::env(ROUTE_REPAIR_DONT_USE)
 if {$repair_corner eq "fast"} {
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) \
     -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
