@@ -118,5 +118,22 @@ cfg_clk 5.019 to 5.139 ns. Three SRAM pin groups exceed 0.15 ns at ss
   out with the wires, and the routed rounds leave their antenna round to a
   session of their own.
 
-The setup miss from the fast round's hold repair, the slow round's
-buffering without parasitics and the port skew are not yet addressed.
+- ``93c08ba``: the fast round loads the slow corner too, with both
+  corners' extractions, so that setup at ss bounds its hold buffers, and
+  the routed repairs leave ``buf_1``, ``clkbuf_1``, ``buf_2`` and ``clkbuf_2``
+  out (``ROUTE_REPAIR_DONT_USE``).
+
+The port skew has no change yet.
+
+5 The ECO stage of R07
+======================
+
+``make signoff`` went on to the zone-width ECO on R07's final database. The
+patch added its 291 cells; placement estimates read -0.80 ns before the
+patch (a database with diodes and repairs that the estimate does not fit)
+and -6.12 ns after it, and the repair of 42 cells left -6.12 ns (TNS
+-209.77 ns). The stage was stopped there, before its route, to free the
+cores for the passes with the changes above, so R07's ``make signoff``
+did not print its closing line. Its whole-block route would also have
+repaired antennas with new diodes, which count against the ECO's limit of
+300 cells added or moved.

@@ -164,13 +164,14 @@ Open, each sign-off miss with its figure in `signoff/pending`:
     converge in its own session; on the same database in a session of its
     own it converged in five passes and left 4;
   - `core_clk` port skew 0.63 ns at ss (at most 0.5).
-- Commits `dd048da` and `d4bd6e7` take the diodes out before each
-  whole-block route and run the last antenna round in a stage of its own
-  (`route_antennas`). They have not yet been through a sign-off run. The
-  setup miss from the fast round's hold repair, the slow round's buffering
-  without parasitics and the port skew have no change yet.
-- No `make signoff` has printed its closing line: R07's was in the ECO
-  stage at landing.
+- Commits `dd048da`, `d4bd6e7` and `93c08ba` take the diodes out before
+  each whole-block route, run the last antenna round in a stage of its own
+  (`route_antennas`), load the slow corner in the fast round so that setup
+  bounds its hold buffers, and leave the weakest buffers out of the routed
+  repairs. They have not yet been through a sign-off run. The port skew
+  has no change yet.
+- No `make signoff` has printed its closing line: R07's was stopped in the
+  ECO stage, after the patch and before its route (R07 record, section 5).
 - The zone-width ECO's incremental route never converged (E04). The stage
   routes the whole block again after the patch (E05), which converged on
   R05a's database, but each whole-block route also repairs antennas, and
