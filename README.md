@@ -83,9 +83,9 @@ Makefile), because the placer and the repairs give other results at another
 count. Run R01 was synthesized with 4 and laid out with 8, so it does not
 repeat exactly from a clean checkout. `make ci` runs the sign-off checks
 beside the flow to the placed database; `.ci/run` in a clean clone of commit
-`38b72f4` with an empty HOME printed `CI: 6 passed, 0 failed` in 28.7 min at
-low priority beside R07's routed repair (about 23 min alone at `38eeced`,
-33 min at R01). The zone-width revision and the
+`ffda1d0` with an empty HOME printed `CI: 6 passed, 0 failed` in 22.9 min at
+low priority beside two routed repair runs (28.7 min at `38b72f4` beside
+one, about 23 min alone at `38eeced`, 33 min at R01). The zone-width revision and the
 reports have commands of their own.
 
 | Command | What it does |
