@@ -41,6 +41,8 @@ T01 and the kit's KLayout deck from R01 on.
    R06    sixth pass, stopped               detailed rt  -0.40    -3.59    -0.49    0         n/a    not recorded
    C04    clock gates at register centres   global rt    +0.06    0.00     -0.09    0         n/a    not recorded
    R07    seventh pass, both routed rounds  sign-off     -1.14    -4.11    -0.005   0         0      586,615 um2
+   R08    R07 with diodes out, own antenna  sign-off     -0.74    n/a      -0.019   0         0      577,481 um2
+   R09    R08 with two-corner fast round    sign-off     -0.26    -1.08    +0.028   0         0      588,105 um2
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
@@ -60,4 +62,4 @@ C04 ran at 6 threads.
 From R01 on the
 figures are the sign-off command's, with extracted parasitics, and the hold
 column is the fast corner's; R01 also misses hold by 0.83 ns at the slow
-corner. The main figures of R07 stand in ``signoff.csv``.
+corner. The main figures of R09 stand in ``signoff.csv``.
