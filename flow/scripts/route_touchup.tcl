@@ -1,0 +1,363 @@
+# ==============================================================================
+# route_touchup.tcl
+# Last repair on the routed database: port-register clock arrivals, slew,
+# capacitance and setup on extracted parasitics, with an incremental
+# route of the changed nets only
+# ==============================================================================
+
+# The repair rounds before this stage (route_repair.tcl) each end in a
+# whole-block route, which gives every net new wires and the long ones new
+# antenna diodes, so their repairs were judged on wires that no longer
+# exist. In R09 that left 240 slew and 71 capacitance misses at ss, a setup
+# miss of 0.26 ns on 23 endpoints, and the port registers of core_clk spread
+# over 0.75 ns (the tree stage balances them on estimated wires only). This
+# stage repairs all four on the extracted parasitics of the database that
+# goes to the final stage, and routes again only the nets that it touched.
+# The edited nets keep the parasitics of their old wires in this session
+# (EST-0027), so the repairs read them long until sign-off extracts again.
+#
+# The slow corner alone is loaded, with maximum RC. With the fast corner
+# loaded as well, cfg_clk takes the slow latency up to its divider at the
+# fast corner too, and a trial of this stage on R09's database read -2.58 ns
+# of setup and -2.08 ns of hold at s_axil_awready and s_axil_arready, which
+# sign-off, one corner at a time, does not see; the repairs spent their
+# passes there. Hold is left to the fast-corner round before, and judged by
+# sign-off.
+set session_corners {slow}
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] route_clean.tcl]
+set input $::env(TOUCHUP_INPUT)
+open_stage $input
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+
+foreach corner $session_corners {
+  set spef [file join $::env(BUILD_DIR) ${input}_$corner.spef]
+  set rules [expr {$corner eq "slow" ? $::env(RCX_RULES_MAX) : $::env(RCX_RULES_MIN)}]
+  exec env EXTRACT_STAGE=$input EXTRACT_SPEF=$spef EXTRACT_RULES=$rules openroad -no_init -no_splash -exit \
+    [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+  read_spef -corner $corner $spef
+}
+
+proc report_state {title} {
+  puts "== $title"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+  puts "Slew violations         [sta::max_slew_violation_count]"
+  puts "Capacitance violations  [sta::max_capacitance_violation_count]"
+}
+report_state "Before touch-up"
+
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# Latest arrival of a rising clock edge, in ns. The property brings the
+# timing up to date after an edit, which a path iterator on the vertex does
+# not.
+proc arrival {pin} {
+  set time [get_property $pin arrival_max_rise]
+  if {$time eq "" || $time eq "INF" || $time eq "-INF"} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return $time
+}
+
+# Worst slew at a pin, in ns
+proc slow_slew {pin} {
+  return [get_property $pin slew_max]
+}
+
+# Registers on timing paths from or to the ports, by clock. The inputs that
+# carry no port budget (test inputs and resets, TOUCHUP_PORT_SKIP) are left
+# out, as in the tree stage.
+proc port_registers {} {
+  set registers [dict create]
+  foreach port [get_ports *] {
+    if {[get_name $port] in $::env(TOUCHUP_PORT_SKIP)} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set paths [find_timing_paths -from $port -group_path_count 5000 -endpoint_path_count 1]
+      set side endpoint
+    } else {
+      set paths [find_timing_paths -to $port -group_path_count 5000 -endpoint_path_count 1]
+      set side startpoint
+    }
+    foreach path $paths {
+      set clock [get_property $path ${side}_clock]
+      if {$clock eq "" || $clock eq "NULL"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path $side]]]
+      if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[$inst findITerm CLK] ne "NULL"} {
+        dict set registers [get_name $clock] [$inst getName] 1
+      }
+    }
+  }
+  return $registers
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc report_port_spread {registers} {
+  dict for {clock names} $registers {
+    set times [lmap name [dict keys $names] {arrival [sta::find_pin $name/CLK]}]
+    set average [mean $times]
+    set low  [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "Port registers %-9s %4d  min %6.3f  mean %6.3f  max %6.3f ns, widest from the mean %5.3f ns" \
+      $clock [llength $times] $low $average $high [expr {max($high - $average, $average - $low)}]]
+  }
+}
+
+# An early group of port registers on one leaf net gets a delay cell of its
+# own in front of its clock pins. The cell, or pair of cells, is chosen from
+# TOUCHUP_DELAY_CELLS by the arrival that it gives on the extracted wires,
+# nearest the mean of the other port registers of the clock, with the slew
+# at the clock pins at most TOUCHUP_CLOCK_SLEW at the slow corner (sign-off
+# holds clock pins to 150 ps at tt).
+set registers [port_registers]
+report_port_spread $registers
+set clock_cells 0
+set delay_groups 0
+foreach clock $::env(TOUCHUP_PORT_CLOCKS) {
+  if {![dict exists $registers $clock]} {
+    error "no port registers of $clock"
+  }
+  set times [dict create]
+  foreach name [dict keys [dict get $registers $clock]] {
+    dict set times $name [arrival [sta::find_pin $name/CLK]]
+  }
+  set average [mean [dict values $times]]
+  set early [dict create]
+  set others {}
+  dict for {name time} $times {
+    if {$time < $average - $::env(TOUCHUP_PORT_WINDOW)} {
+      set net [[[$block findInst $name] findITerm CLK] getNet]
+      dict lappend early [$net getName] $name
+    } else {
+      lappend others $time
+    }
+  }
+  set target [mean $others]
+  puts [format "Port registers %s: %d early, target %.3f ns" $clock \
+    [llength [concat {*}[dict values $early]]] $target]
+  dict for {feed_name names} $early {
+    set feed [$block findNet $feed_name]
+    set pins [lmap name $names {[$block findInst $name] findITerm CLK}]
+    set probe [sta::find_pin [lindex $names 0]/CLK]
+    set before [arrival $probe]
+    lassign [[$block findInst [lindex $names 0]] getLocation] x y
+    # Two cells in a row: the first drives the second, the second the pins
+    set cells {}
+    set nets {}
+    set input $feed
+    foreach k {0 1} {
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(TOUCHUP_DELAY_CELLS) 0]] \
+        clkport_${clock_cells}_$k]
+      set output [odb::dbNet_create $block clknet_port_${clock_cells}_$k]
+      $output setSigType CLOCK
+      [$cell findITerm A] connect $input
+      [$cell findITerm X] connect $output
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      lappend cells $cell
+      lappend nets $output
+      set input $output
+    }
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect [lindex $nets 1]
+    }
+    # Every single cell (the second bypassed) and every pair
+    set best ""
+    set best_miss ""
+    set choices [lmap cell $::env(TOUCHUP_DELAY_CELLS) {list $cell}]
+    foreach first $::env(TOUCHUP_DELAY_CELLS) {
+      foreach second $::env(TOUCHUP_DELAY_CELLS) {
+        lappend choices [list $first $second]
+      }
+    }
+    foreach choice $choices {
+      lassign $cells first_cell second_cell
+      $first_cell swapMaster [[ord::get_db] findMaster [lindex $choice 0]]
+      foreach pin $pins {
+        $pin disconnect
+      }
+      if {[llength $choice] == 1} {
+        foreach pin $pins {
+          $pin connect [lindex $nets 0]
+        }
+      } else {
+        $second_cell swapMaster [[ord::get_db] findMaster [lindex $choice 1]]
+        foreach pin $pins {
+          $pin connect [lindex $nets 1]
+        }
+      }
+      set time [arrival $probe]
+      set slew [tcl::mathfunc::max {*}[lmap name $names {slow_slew [sta::find_pin $name/CLK]}]]
+      set miss [expr {abs($time - $target)}]
+      if {$slew <= $::env(TOUCHUP_CLOCK_SLEW) && ($best eq "" || $miss < $best_miss)} {
+        set best $choice
+        set best_miss $miss
+      }
+    }
+    if {$best eq ""} {
+      error "no delay cell keeps the clock slew of [lindex $names 0] within $::env(TOUCHUP_CLOCK_SLEW) ns"
+    }
+    lassign $cells first_cell second_cell
+    $first_cell swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    foreach pin $pins {
+      $pin disconnect
+    }
+    if {[llength $best] == 1} {
+      foreach pin $pins {
+        $pin connect [lindex $nets 0]
+      }
+      odb::dbInst_destroy $second_cell
+      odb::dbNet_destroy [lindex $nets 1]
+      incr clock_cells
+    } else {
+      $second_cell swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+      foreach pin $pins {
+        $pin connect [lindex $nets 1]
+      }
+      incr clock_cells 2
+    }
+    incr delay_groups
+    puts [format "  %-40s %2d registers  %.3f -> %.3f ns  (%s)" $feed_name [llength $names] $before \
+      [arrival $probe] [join $best " + "]]
+  }
+}
+puts "Port-register delay cells: $clock_cells on $delay_groups leaf nets"
+report_port_spread $registers
+
+# ------------------------------------------------------------------------------
+# Slew, capacitance, setup, and hold at the slow corner
+# ------------------------------------------------------------------------------
+
+# Every cell's place and master before the edits, to find what they touch.
+# The port-register delay cells are new, so their nets count as touched.
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[string match clkport_* [$inst getName]]} {
+    continue
+  }
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+
+# repair_design stops with RSZ-3006 on a net in front of a dont_touch SRAM pin
+# buffer, so the hold is lifted for the repairs (as in route_repair.tcl).
+set pin_buffers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] pinbuf_*]
+foreach name $pin_buffers {
+  [$block findInst $name] setDoNotTouch 0
+}
+set_dont_use $::env(ROUTE_REPAIR_DONT_USE)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(TOUCHUP_CAP_MARGIN)
+report_state "After slew and capacitance repair"
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) \
+  -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+# The port-register delay cells come late on the scan links into their
+# registers: in the first trial on R09's database hold read -0.12 ns at ss
+# after them. Hold is repaired here at the slow corner, with a margin that
+# stands for the fast corner, where the delay cells and the data paths both
+# run about twice as fast.
+repair_timing -hold -hold_margin $::env(TOUCHUP_HOLD_MARGIN) \
+  -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+foreach name $pin_buffers {
+  [$block findInst $name] setDoNotTouch 1
+}
+report_state "After repair, before legalization"
+
+# Cells that the repair left as they were are locked while the new and
+# resized ones are legalized, so that only their own nets need new wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::env(TIE_CELL_PADDING) \
+  -right $::env(TIE_CELL_PADDING)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+# The routed database keeps no padding between its diodes and repair
+# buffers, so the check reads none.
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+
+# Nets on a new, moved or resized cell lose their wires and are routed again
+set touched [dict create]
+set cells_changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr cells_changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Cells new, moved or resized: $cells_changed; nets routed again: [dict size $touched]"
+global_route -end_incremental
+
+# The router passes are bounded. If they leave violations, the input
+# database goes on unchanged, with the reason in the log, rather than one
+# that fails DRC.
+set drc_report $::env(BUILD_DIR)/reports/route_touchup_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_REROUTE_ITERATIONS) -verbose 1
+set left [llength [drc_markers $drc_report]]
+puts "Router violations left: $left"
+if {$left > 0 || ![design_is_routed]} {
+  puts "Touch-up: $left router violations left after $::env(ROUTE_REROUTE_ITERATIONS) passes;\
+        the database of $input goes on unchanged"
+  file copy -force [stage_path $input] [stage_path route_touchup]
+  file mtime [stage_path route_touchup] [clock seconds]
+  exit
+}
+# The touched nets have no extracted parasitics here, so these figures read
+# their wires as estimated by none; sign-off extracts the whole block again.
+report_state "After touch-up route"
+report_port_spread $registers
+report_design_area
+
+set kept ""
+antenna_round $::env(BUILD_DIR)/reports/route_touchup_antennas.rpt $drc_report \
+  [stage_path route_touchup].before_antennas kept
+if {$kept ne ""} {
+  file rename -force $kept [stage_path route_touchup]
+  exit
+}
+if {![design_is_routed]} {
+  error "nets left unrouted"
+}
+save_stage route_touchup
