@@ -276,18 +276,19 @@ export ROUTE_ANTENNA_ITERATIONS = 10
 # missed by 0.09 ns at tt and ff on 29 and 65 endpoints.
 export FINAL_INPUT ?= route_hold
 
-# After the fast-corner round, a last antenna round runs in a stage of its
-# own (route_antennas.tcl), then the touch-up (route_touchup.tcl), and the
-# final database comes from it.
-export FINAL_SOURCE = $(if $(filter route_hold,$(FINAL_INPUT)),route_touchup,$(FINAL_INPUT))
-ROUTE_ANTENNA_SETTINGS = DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN ROUTE_ANTENNA_ITERATIONS
+# After the fast-corner round, the touch-up (route_touchup.tcl) and then a
+# last antenna round in a stage of its own (route_antennas.tcl); the final
+# database comes from it.
+export FINAL_SOURCE = $(if $(filter route_hold,$(FINAL_INPUT)),route_antennas,$(FINAL_INPUT))
+export ANTENNA_INPUT = route_touchup
+ROUTE_ANTENNA_SETTINGS = ANTENNA_INPUT DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN ROUTE_ANTENNA_ITERATIONS
 
 # Touch-up on extracted parasitics (route_touchup.tcl). Port registers of the
 # clocks named, whose clock arrives more than the window before their mean,
 # get delay cells on their leaf nets: at ss the clock pins of core_clk's 64
 # port registers spread from 4.71 to 5.46 ns in R09, against 0.5 ns from
 # their mean. The slew bound at ss stands for sign-off's 150 ps at tt.
-export TOUCHUP_INPUT       = route_antennas
+export TOUCHUP_INPUT       = route_hold
 export TOUCHUP_PORT_CLOCKS = core_clk
 export TOUCHUP_PORT_SKIP   = $(CTS_PORT_SKIP)
 export TOUCHUP_PORT_WINDOW = 0.25
@@ -299,7 +300,7 @@ export TOUCHUP_HOLD_MARGIN = 0.1
 TOUCHUP_SETTINGS = TOUCHUP_INPUT TOUCHUP_PORT_CLOCKS TOUCHUP_PORT_SKIP TOUCHUP_PORT_WINDOW TOUCHUP_DELAY_CELLS \
                    TOUCHUP_CLOCK_SLEW TOUCHUP_CAP_MARGIN TOUCHUP_HOLD_MARGIN RCX_RULES_MAX RCX_RULES_MIN ROUTE_REPAIR_DONT_USE SLEW_MARGIN \
                    ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN MAX_BUFFER_PERCENT PLACE_PADDING TIE_CELL_PADDING \
-                   ROUTE_REROUTE_ITERATIONS DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN ROUTE_ANTENNA_ITERATIONS
+                   ROUTE_REROUTE_ITERATIONS
 
 ROUTE_REPAIR_SETTINGS = RCX_RULES_MAX RCX_RULES_MIN ROUTE_REPAIR_SCOPE ROUTE_REPAIR_DONT_USE ROUTE_ANTENNA_ITERATIONS FINAL_INPUT REROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN SLEW_MARGIN MAX_BUFFER_PERCENT ROUTE_REROUTE_ITERATIONS \
                         PLACE_PADDING TIE_CELL_PADDING ROUTE_ITERATIONS DIODE_CELL \

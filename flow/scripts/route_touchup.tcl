@@ -11,8 +11,9 @@
 # exist. In R09 that left 240 slew and 71 capacitance misses at ss, a setup
 # miss of 0.26 ns on 23 endpoints, and the port registers of core_clk spread
 # over 0.75 ns (the tree stage balances them on estimated wires only). This
-# stage repairs all four on the extracted parasitics of the database that
-# goes to the final stage, and routes again only the nets that it touched.
+# stage repairs all four on the extracted parasitics of the last repair
+# round's database, and routes again only the nets that it touched; the last
+# antenna round follows in a stage of its own (route_antennas.tcl).
 # The edited nets keep the parasitics of their old wires in this session
 # (EST-0027), so the repairs read them long until sign-off extracts again.
 #
@@ -342,6 +343,8 @@ if {$left > 0 || ![design_is_routed]} {
         the database of $input goes on unchanged"
   file copy -force [stage_path $input] [stage_path route_touchup]
   file mtime [stage_path route_touchup] [clock seconds]
+  file copy -force $drc_report $drc_report.touchup
+  file copy -force $::env(BUILD_DIR)/reports/${input}_drc.rpt $drc_report
   exit
 }
 # The touched nets have no extracted parasitics here, so these figures read
@@ -350,13 +353,10 @@ report_state "After touch-up route"
 report_port_spread $registers
 report_design_area
 
-set kept ""
-antenna_round $::env(BUILD_DIR)/reports/route_touchup_antennas.rpt $drc_report \
-  [stage_path route_touchup].before_antennas kept
-if {$kept ne ""} {
-  file rename -force $kept [stage_path route_touchup]
-  exit
-}
+# The antenna round for the touched nets follows in a session of its own
+# (route_antennas.tcl).
+puts "Antenna nets after the router: [check_antennas -report_file $::env(BUILD_DIR)/reports/route_touchup_antennas.rpt]\
+      (repaired in a session of its own)"
 if {![design_is_routed]} {
   error "nets left unrouted"
 }
