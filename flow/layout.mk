@@ -276,18 +276,21 @@ export ROUTE_ANTENNA_ITERATIONS = 10
 # missed by 0.09 ns at tt and ff on 29 and 65 endpoints.
 export FINAL_INPUT ?= route_hold
 
-# After the fast-corner round, the touch-up (route_touchup.tcl) and then a
-# last antenna round in a stage of its own (route_antennas.tcl); the final
-# database comes from it.
+# After the fast-corner round, a last antenna round runs in a stage of its
+# own (route_antennas.tcl), and the final database comes from it.
+# ANTENNA_INPUT = route_touchup puts the touch-up (route_touchup.tcl) in
+# between. It is left out by default: in R10 it made setup, hold, port skew
+# and the antenna count worse (R10 record).
 export FINAL_SOURCE = $(if $(filter route_hold,$(FINAL_INPUT)),route_antennas,$(FINAL_INPUT))
-export ANTENNA_INPUT = route_touchup
+export ANTENNA_INPUT ?= route_hold
 ROUTE_ANTENNA_SETTINGS = ANTENNA_INPUT DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN ROUTE_ANTENNA_ITERATIONS
 
 # Touch-up on extracted parasitics (route_touchup.tcl). Port registers of the
 # clocks named, whose clock arrives more than the window before their mean,
-# get delay cells on their leaf nets: at ss the clock pins of core_clk's 64
-# port registers spread from 4.71 to 5.46 ns in R09, against 0.5 ns from
-# their mean. The slew bound at ss stands for sign-off's 150 ps at tt.
+# get delay cells on their leaf nets. The slew bound at ss stands for
+# sign-off's 150 ps at tt. Sign-off counts each port register from the mean
+# of all registers of its clock, not of the port registers alone, so this
+# target is wrong (R10 record, section 3).
 export TOUCHUP_INPUT       = route_hold
 export TOUCHUP_PORT_CLOCKS = core_clk
 export TOUCHUP_PORT_SKIP   = $(CTS_PORT_SKIP)

@@ -9,11 +9,12 @@
 # diodes, with 146 antenna nets. The same round on that database in a
 # session of its own (a trial at 6 threads) went 3,329, 669, 460, 49 and 0
 # in five passes and left 4 antenna nets. This stage runs it so, with the
-# same bound and the same fallback (route_clean.tcl), after the touch-up
-# (route_touchup.tcl). In R10 the touch-up ran last and did its own antenna
-# round in the session of its incremental route: its passes went 34, 34 and
-# 11 at the bound of 10, so it kept its database from before the diodes,
-# with 45 antenna nets.
+# same bound and the same fallback (route_clean.tcl), on the fast round's
+# database, or on the touch-up's (route_touchup.tcl) with ANTENNA_INPUT =
+# route_touchup. In R10 the touch-up ran last and did its own antenna round
+# in the session of its incremental route: its passes went 34, 34 and 11 at
+# the bound of 10, so it kept its database from before the diodes, with 45
+# antenna nets.
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] route_clean.tcl]
 open_stage $::env(ANTENNA_INPUT)

@@ -354,7 +354,7 @@ report_port_spread $registers
 report_design_area
 
 # The antenna round for the touched nets follows in a session of its own
-# (route_antennas.tcl).
+# (route_antennas.tcl, with ANTENNA_INPUT = route_touchup).
 puts "Antenna nets after the router: [check_antennas -report_file $::env(BUILD_DIR)/reports/route_touchup_antennas.rpt]\
       (repaired in a session of its own)"
 if {![design_is_routed]} {
