@@ -43,6 +43,7 @@ T01 and the kit's KLayout deck from R01 on.
    R07    seventh pass, both routed rounds  sign-off     -1.14    -4.11    -0.005   0         0      586,615 um2
    R08    R07 with diodes out, own antenna  sign-off     -0.74    n/a      -0.019   0         0      577,481 um2
    R09    R08 with two-corner fast round    sign-off     -0.26    -1.08    +0.028   0         0      588,105 um2
+   R10    R09 with a routed touch-up stage  sign-off     -1.34    -2.89    -0.099   0         0      592,602 um2
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
@@ -62,4 +63,6 @@ C04 ran at 6 threads.
 From R01 on the
 figures are the sign-off command's, with extracted parasitics, and the hold
 column is the fast corner's; R01 also misses hold by 0.83 ns at the slow
-corner. The main figures of R09 stand in ``signoff.csv``.
+corner. The main figures of R09 stand in ``signoff.csv``. R10's touch-up
+stage made setup, hold, port skew and antennas worse and is left out of the
+default flow (R10 record).

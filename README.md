@@ -33,26 +33,26 @@ OCV, unless stated otherwise.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Core clock 80 MHz at ss with OCV, 375 ps setup uncertainty | **missed**: func WNS -1.14 ns, 17 endpoints, TNS -4.11 ns, all from the reset synchronizer `u_reset_core.u_sync.q`, behind a 1.14 ns delay cell that the fast-corner repair put there for removal | R09 |
-| Hold met at every corner, 50 ps uncertainty | **missed** by 5 ps at ff on 1 endpoint (`next_delay[447]` to `offset_stage[748]` SCD); +0.026 ns at tt, +0.235 ns at ss; removal met at every corner | R09 |
-| AXI4-Lite clock 40 MHz, divided, synchronous | `cfg_clk` from the divider's gate, forwarded on `s_axil_aclk`; its registers 5.019 to 5.139 ns at ss | R09 |
+| Core clock 80 MHz at ss with OCV, 375 ps setup uncertainty | **missed**: func WNS -0.26 ns, 23 endpoints, TNS -1.08 ns, worst `u_acq_fifo.rd_gray[3]` to `u_ingest.transmit[3]` | R09 |
+| Hold met at every corner, 50 ps uncertainty | met in both modes: +0.028 ns at ff, +0.047 ns at tt, +0.185 ns at ss; removal met at every corner | R09 |
+| AXI4-Lite clock 40 MHz, divided, synchronous | `cfg_clk` from the divider's gate, forwarded on `s_axil_aclk`; its registers 5.017 to 5.137 ns at ss | R09 |
 | Acquisition clock 40 MHz, asynchronous | Gray-pointer FIFO; crossings pass | R09 |
-| Port delays 8.75 ns (acq), 6.8 ns (image), 11.25 ns (AXI4-Lite) | in the SDC of both modes; every switching port buffered; **missed** port skew: `core_clk` port registers up to 0.63 ns from their mean at ss (at most 0.5) | R09 |
+| Port delays 8.75 ns (acq), 6.8 ns (image), 11.25 ns (AXI4-Lite) | in the SDC of both modes; every switching port buffered; **missed** port skew: `core_clk` port registers up to 0.62 ns (image FIFO outputs, 5.46 ns) from the mean of all `core_clk` registers (4.84 ns) at ss, at most 0.5 | R09 |
 | Modes func and shift at 25 MHz | both timed at three corners | R09 |
 | Full scan, clock gating | 8,121 scan flops in eight chains of one domain each; 62 test-enabled clock gates; scan shift simulation passes on the routed netlist | R09 |
-| Clock trees (specification, section 2.3) | own recursive-bisection trees, clock gates at the centre of their registers; clock-pin slew 124 ps at tt (at most 150), met; core_clk 4.680 to 5.914 ns at ss (skew 1.235 ns) | R09 |
+| Clock trees (specification, section 2.3) | own recursive-bisection trees, clock gates at the centre of their registers; clock-pin slew 117 ps at tt (at most 150), met; core_clk 4.679 to 5.900 ns at ss (skew 1.221 ns) | R09 |
 | L outline, bounding box 3:2, notch lower right, 45% start | die 3833.64 x 2556.80 um, 7,351,388 um2 over the L; 44.94% at floorplan | P06 |
 | Pins: acquisition on notch edges, image left, AXI4-Lite and clocks top | floorplan check passes | R09 |
-| Signals on met1 to met4, grid on met4 and met5 | routing check passes, 0 router violations, 3,867 mm of signal wire | R09 |
-| Slew, capacitance, antennas | **missed**: 588 pins over 0.75 ns at ss (worst 2.77 ns), 404 of them antenna diodes; 95 capacitance misses (worst 208 fF on `sign_bank_3` `dout1[21]`, 30 diodes on that net); 146 nets over the antenna ratio | R09 |
+| Signals on met1 to met4, grid on met4 and met5 | routing check passes, 0 router violations, 3,877 mm of signal wire | R09 |
+| Slew, capacitance, antennas | **missed**: 240 pins over 0.75 ns at ss (worst 1.28 ns, on antenna diodes of long nets), 35 at tt, none at ff; 71 capacitance misses at ss (worst 183.5 fF on `sign_bank_3` `dout1[17]`, against 27.56 fF); 3 nets over the antenna ratio | R09 |
 | Static IR drop within 3% per rail, 6 mW per SRAM | 1.84% worst rail (33.1 mV); every supply pin connected | R09 |
 | DRC and LVS | kit's KLayout deck: 0 markers; LVS with Magic: clean (SRAMs as the kit's black boxes) | R09 |
-| Power, sustained workload | 138.8 mW at tt | R09 |
+| Power, sustained workload | 138.7 mW at tt | R09 |
 | Amplitude pass 4 cycles per pixel per transmit (at most 6144) | 6144 cycles | R09 |
 | Coherence pass 4 cycles per pixel without refetches (at most 98,304 lane-cycles) | (7069 - 925) x 16 = 98,304 | R09 |
 | Every output beat on the base RTL's cycle | RTL and both netlists match the trace in the gate simulations | R09 |
 | Bench, coverage, mutants | 12 of 12 runs; coverage and mutant bars pass; survivors listed in B01 and R01 | R09 |
-| About 36,000 cells | 37,636 synthesized, 35,528 logic cells after layout; 586,615 um2 of cells placed | R09 |
+| About 36,000 cells | 37,636 synthesized, 35,528 logic cells after layout, 61,063 placed cells in all; 588,105 um2 of cells placed | R09 |
 
 ## Building
 
@@ -70,7 +70,7 @@ holds every result and is made afresh by the commands below.
 | `make floorplan` | floorplan, macros, pins, taps and power grid |
 | `make place` | through detailed placement, with `build/nakusp_tfm/reports/place.txt` |
 | `make cts`, `make global-route`, `make route` | clock trees and fast-corner hold repair, global route with antenna repair, detailed route |
-| `make final` | setup, slew and hold repair on the routed database at the slow corner (`route_setup`) and hold at the fast corner (`route_hold`), a last antenna round in a session of its own (`route_antennas`), fill cells, and the GDS (`build/nakusp_tfm/nakusp_tfm.gds`); `FINAL_INPUT=route_setup` skips the fast-corner round and the antenna stage, `FINAL_INPUT=detail_route` all three; after each repair the rounds route the whole block again (`ROUTE_REPAIR_SCOPE=all`, or `changed` for the repaired nets only) |
+| `make final` | setup, slew and hold repair on the routed database at the slow corner (`route_setup`) and hold at the fast corner (`route_hold`), a last antenna round in a session of its own (`route_antennas`), fill cells, and the GDS (`build/nakusp_tfm/nakusp_tfm.gds`); `FINAL_INPUT=route_setup` skips the fast-corner round and the antenna stage, `FINAL_INPUT=detail_route` all three; `ANTENNA_INPUT=route_touchup` adds the touch-up stage of R10 before the antenna stage; after each repair the rounds route the whole block again (`ROUTE_REPAIR_SCOPE=all`, or `changed` for the repaired nets only) |
 | `make views` | LEF abstract, Liberty at ss and ff, netlist, SPEF at ss, ff and tt (maximum, minimum and nominal RC), and SDC in `build/nakusp_tfm/views/` |
 | `make clock-report CLOCK_STAGE=final` | insertion delay and skew by sink group, one corner a session |
 | `make check-floorplan` | holds a placed or routed database (`PLACED_DB=`) to the floorplan and scan targets |
@@ -112,7 +112,7 @@ netlist the eight scan chains shift every bit, the four-state reset
 simulation leaves no control output unknown, and the floorplan check
 passes.
 
-Since R01 (records C02 to C04, R02 to R09, E01 to E05):
+Since R01 (records C02 to C04, R02 to R10, E01 to E05):
 
 - The clock trees are built by the flow's own script: recursive bisection
   of the sinks, buffered levels chosen by net load, each clock gate fed as
@@ -158,7 +158,19 @@ Open, each sign-off miss with its figure in `signoff/pending`:
   misses at ss on SRAM outputs and antenna diodes of long nets, and 3
   antenna nets. The diodes of each whole-block route come after the slow
   round's slew repair, and its setup repair reads the wires that the route
-  then replaces; the tree balances port registers on estimated wires.
+  then replaces. Sign-off counts port skew from the mean of all registers
+  of the clock (4.84 ns for `core_clk` in R09), while the tree stage
+  balances the port registers about their own mean (5.31 ns), on estimated
+  wires; the late image FIFO outputs (5.38 to 5.46 ns) are the misses.
+- R10 (commit `9ba8f52`) tried a touch-up stage on the routed database
+  (`route_touchup`): port-register clock delays, slew, capacitance, setup
+  and slow-corner hold repair on extracted parasitics, and an incremental
+  route of its 831 nets, which converged in 23 passes. Sign-off was worse
+  than R09's: setup -1.34 ns, hold -0.10 ns at ff, port skew 0.70 ns, 45
+  antenna nets (R10 record). The stage aimed at the wrong port-skew mean,
+  its slew repair read the edited nets on their old wires, and its
+  in-session antenna round did not converge. It is left out of the default
+  chain (`ANTENNA_INPUT=route_touchup` puts it back).
 - From R07 to R09: diodes taken out before each whole-block route (146 to
   3 antenna nets), the last antenna round in a stage of its own, the fast
   round with both corners loaded (setup -1.14 to -0.26 ns, hold met), weak
