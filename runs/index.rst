@@ -44,6 +44,7 @@ T01 and the kit's KLayout deck from R01 on.
    R08    R07 with diodes out, own antenna  sign-off     -0.74    n/a      -0.019   0         0      577,481 um2
    R09    R08 with two-corner fast round    sign-off     -0.26    -1.08    +0.028   0         0      588,105 um2
    R10    R09 with a routed touch-up stage  sign-off     -1.34    -2.89    -0.099   0         0      592,602 um2
+   E06    ECO, incremental route, on R09    detailed rt  -6.10    -206.44  n/a      n/a       n/a    291 cells added
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
@@ -59,7 +60,8 @@ are the ECO's placement estimates after resizing, its overflow that of the
 first and the second trial; R05b's are its repair's reading before repair,
 as R05's, and its overflow that of its whole-block global route. R06's and
 C04's are their global-route stages' own estimates at ss, hold at ss too;
-C04 ran at 6 threads.
+C04 ran at 6 threads. E06's are the ECO's placement estimates after
+resizing; its route was stopped at 2,063 violations after ten passes.
 From R01 on the
 figures are the sign-off command's, with extracted parasitics, and the hold
 column is the fast corner's; R01 also misses hold by 0.83 ns at the slow

@@ -112,7 +112,7 @@ netlist the eight scan chains shift every bit, the four-state reset
 simulation leaves no control output unknown, and the floorplan check
 passes.
 
-Since R01 (records C02 to C04, R02 to R10, E01 to E05):
+Since R01 (records C02 to C04, R02 to R10, E01 to E06):
 
 - The clock trees are built by the flow's own script: recursive bisection
   of the sinks, buffered levels chosen by net load, each clock gate fed as
@@ -179,7 +179,9 @@ Open, each sign-off miss with its figure in `signoff/pending`:
   stopped in its whole-block global route with congestion (GRT-0116), so
   the ECO's views, sign-off and scan simulation failed for want of a
   database.
-- The zone-width ECO's incremental route never converged (E04). The stage
+- The zone-width ECO's incremental route never converged (E04; in E06, on
+  R09's database with 30 passes allowed, it went from 23,611 to 2,063
+  violations in ten passes and was stopped). The stage
   routes the whole block again after the patch (E05), which converged on
   R05a's database, but each whole-block route also repairs antennas, and
   its diodes are new cells against the ECO's limit of 300 cells added or
