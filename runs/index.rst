@@ -45,6 +45,7 @@ T01 and the kit's KLayout deck from R01 on.
    R09    R08 with two-corner fast round    sign-off     -0.26    -1.08    +0.028   0         0      588,105 um2
    R10    R09 with a routed touch-up stage  sign-off     -1.34    -2.89    -0.099   0         0      592,602 um2
    E06    ECO, incremental route, on R09    detailed rt  -6.10    -206.44  n/a      n/a       n/a    291 cells added
+   R11    R09's chain at the landed flow    sign-off     -0.26    -1.08    +0.028   0         0      588,105 um2
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
@@ -67,4 +68,6 @@ figures are the sign-off command's, with extracted parasitics, and the hold
 column is the fast corner's; R01 also misses hold by 0.83 ns at the slow
 corner. The main figures of R09 stand in ``signoff.csv``. R10's touch-up
 stage made setup, hold, port skew and antennas worse and is left out of the
-default flow (R10 record).
+default flow (R10 record). R11 is ``RECORD=1 make signoff`` at ``ec435ba``
+from R09's stages up to the fast-corner round; its final DEF is identical to
+R09's, and so are its figures (``r11_signoff_excerpt.txt``).

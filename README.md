@@ -9,24 +9,27 @@ transmit-receive pairs. It is one flat block, `nakusp_tfm`, in sky130hd at
 on an L-shaped outline whose lower-right quarter is left to the receive
 front-end.
 
-<img src="runs/routed.png" width="480" alt="Routed layout of run R09">
+<img src="runs/routed.png" width="480" alt="Routed layout of run R09 (R11 is the same)">
 
 The block is routed to GDS but **not signed off**. The last sign-off run,
-R09 (`RECORD=1 make signoff` in a clean clone of commit `93c08ba`, whose
-build folder held R07's identical stages up to the detailed route), passes
-25 of its checks and fails slack, clocks and electrical, with antenna open;
-every miss stands in `signoff/pending` with its figure and cause. It is the
-first `make signoff` to print its closing line: `8 passed, 5 failed in 141
-min` (from the slow-corner round on), the five being the base sign-off and
-the four ECO steps. The RTL is
+R11 (`RECORD=1 make signoff` in a clean clone of commit `ec435ba`, whose
+build folder held R09's identical stages up to the fast-corner round),
+gives SIGNOFF OPEN: 25 of its checks pass, and slack, clocks, electrical
+and antenna are open, each miss with its figure and cause in
+`signoff/pending`. Its figures equal R09's (commit `93c08ba`), from which
+the table below is taken; R09 was the first `make signoff` to print its
+closing line (`8 passed, 5 failed in 141 min`, from the slow-corner round
+on). R11's closing line: `make signoff: 9 passed, 4 failed in 60 min` (from the last antenna stage on), the four being the ECO steps. The RTL is
 frozen at commit `d55b527` with a die of 3833.64 x 2556.80 um (7,351,388 um2
 over the L). The zone-width revision exists as patches, a bench and an ECO
-stage whose patch passes equivalence; in R09 that stage stopped in its
-global route with congestion.
+stage whose patch passes equivalence; its route has not converged (E04,
+E06), and in R09 and R11 its whole-block global route stopped with
+congestion.
 
 ## Targets and results
 
-The figures come from sign-off run R09 (records in `runs/`), at the slow
+The figures come from sign-off run R09 (records in `runs/`; R11 gave the
+same), at the slow
 corner (ss, 1.60 V, 100 C) for setup and at every corner for hold, with
 extracted parasitics (maximum RC at ss, minimum at ff, nominal at tt) and 5%
 OCV, unless stated otherwise.
@@ -85,9 +88,10 @@ Makefile), because the placer and the repairs give other results at another
 count. Run R01 was synthesized with 4 and laid out with 8, so it does not
 repeat exactly from a clean checkout. `make ci` runs the sign-off checks
 beside the flow to the placed database; `.ci/run` in a clean clone of commit
-`ffda1d0` with an empty HOME printed `CI: 6 passed, 0 failed` in 22.9 min at
-low priority beside two routed repair runs (28.7 min at `38b72f4` beside
-one, about 23 min alone at `38eeced`, 33 min at R01). The zone-width revision and the
+`ec435ba` with an empty HOME printed `CI: 6 passed, 0 failed` in 29.9 min at
+low priority beside the sign-off command of R10 and the layout of R11 (22.9
+min at `ffda1d0` beside two routed repair runs, about 23 min alone at
+`38eeced`, 33 min at R01). The zone-width revision and the
 reports have commands of their own.
 
 | Command | What it does |
@@ -104,7 +108,7 @@ Closed: the specification, interface and integration documents, the
 reference model, the RTL at 16 lanes (frozen at `d55b527`), the
 self-checking bench (12 runs), the coverage and mutant bars, the
 constraints of both modes, and a flow from synthesis to GDS with the
-hand-off views. In sign-off run R09, lock, design, bench, coverage,
+hand-off views. In sign-off runs R09 and R11, lock, design, bench, coverage,
 mutants, gate simulation, size, equivalence, RTL, structure, crossings,
 placement, macros, grid, routing, power, IR, DRC, LVS, corners,
 parasitics, SDC, constraints, exceptions and goals pass. On R09's routed
@@ -112,7 +116,7 @@ netlist the eight scan chains shift every bit, the four-state reset
 simulation leaves no control output unknown, and the floorplan check
 passes.
 
-Since R01 (records C02 to C04, R02 to R10, E01 to E06):
+Since R01 (records C02 to C04, R02 to R11, E01 to E06):
 
 - The clock trees are built by the flow's own script: recursive bisection
   of the sinks, buffered levels chosen by net load, each clock gate fed as
