@@ -64,8 +64,8 @@ $(eval $(call stage,hold,$(BUILD_DIR)/cts.stamp $(CONSTRAINTS),$(HOLD_SETTINGS))
 $(eval $(call stage,global_route,$(BUILD_DIR)/hold.stamp $(CONSTRAINTS),$(GLOBAL_ROUTE_SETTINGS)))
 $(eval $(call stage,detail_route,$(BUILD_DIR)/global_route.stamp $(CONSTRAINTS),$(DETAIL_ROUTE_SETTINGS)))
 $(eval $(call stage,route_setup,$(BUILD_DIR)/detail_route.stamp flow/scripts/route_repair.tcl flow/scripts/route_clean.tcl flow/scripts/extract.tcl $(CONSTRAINTS),$(ROUTE_REPAIR_SETTINGS)))
-$(eval $(call stage,route_hold,$(BUILD_DIR)/route_setup.stamp flow/scripts/route_repair.tcl flow/scripts/route_clean.tcl flow/scripts/extract.tcl $(CONSTRAINTS),$(ROUTE_REPAIR_SETTINGS)))
-$(eval $(call stage,route_touchup,$(BUILD_DIR)/route_hold.stamp flow/scripts/route_clean.tcl flow/scripts/extract.tcl $(CONSTRAINTS),$(TOUCHUP_SETTINGS)))
+$(eval $(call stage,route_hold,$(BUILD_DIR)/$(HOLD_INPUT).stamp flow/scripts/route_repair.tcl flow/scripts/route_clean.tcl flow/scripts/extract.tcl $(CONSTRAINTS),$(ROUTE_REPAIR_SETTINGS) HOLD_INPUT))
+$(eval $(call stage,route_touchup,$(BUILD_DIR)/$(TOUCHUP_INPUT).stamp flow/scripts/route_clean.tcl flow/scripts/extract.tcl $(CONSTRAINTS),$(TOUCHUP_SETTINGS)))
 $(eval $(call stage,route_antennas,$(BUILD_DIR)/$(ANTENNA_INPUT).stamp flow/scripts/route_clean.tcl $(CONSTRAINTS),$(ROUTE_ANTENNA_SETTINGS)))
 $(eval $(call stage,final,$(BUILD_DIR)/$(FINAL_SOURCE).stamp flow/scripts/stream.sh,$(FINAL_SETTINGS)))
 
@@ -84,8 +84,8 @@ $(BUILD_DIR)/hold.stamp:         | $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/global_route.stamp: | $(BUILD_DIR)/hold.odb
 $(BUILD_DIR)/detail_route.stamp: | $(BUILD_DIR)/global_route.odb
 $(BUILD_DIR)/route_setup.stamp:  | $(BUILD_DIR)/detail_route.odb
-$(BUILD_DIR)/route_hold.stamp:   | $(BUILD_DIR)/route_setup.odb
-$(BUILD_DIR)/route_touchup.stamp: | $(BUILD_DIR)/route_hold.odb
+$(BUILD_DIR)/route_hold.stamp:   | $(BUILD_DIR)/$(HOLD_INPUT).odb
+$(BUILD_DIR)/route_touchup.stamp: | $(BUILD_DIR)/$(TOUCHUP_INPUT).odb
 $(BUILD_DIR)/route_antennas.stamp: | $(BUILD_DIR)/$(ANTENNA_INPUT).odb
 $(BUILD_DIR)/final.stamp:        | $(BUILD_DIR)/$(FINAL_SOURCE).odb
 

@@ -278,29 +278,40 @@ export FINAL_INPUT ?= route_hold
 
 # After the fast-corner round, a last antenna round runs in a stage of its
 # own (route_antennas.tcl), and the final database comes from it.
-# ANTENNA_INPUT = route_touchup puts the touch-up (route_touchup.tcl) in
-# between. It is left out by default: in R10 it made setup, hold, port skew
-# and the antenna count worse (R10 record).
 export FINAL_SOURCE = $(if $(filter route_hold,$(FINAL_INPUT)),route_antennas,$(FINAL_INPUT))
 export ANTENNA_INPUT ?= route_hold
+
+# The touch-up (route_touchup.tcl) runs between the slow-corner round and the
+# fast-corner round, which reads its database (HOLD_INPUT); HOLD_INPUT =
+# route_setup leaves it out, as in R09. In R10 it ran after the fast-corner
+# round, with the wrong target for the port registers and a slew repair on
+# stale wires, and made setup, hold, port skew and antennas worse (R10
+# record).
+export HOLD_INPUT ?= route_touchup
 ROUTE_ANTENNA_SETTINGS = ANTENNA_INPUT DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN ROUTE_ANTENNA_ITERATIONS
 
 # Touch-up on extracted parasitics (route_touchup.tcl). Port registers of the
-# clocks named, whose clock arrives more than the window before their mean,
-# get delay cells on their leaf nets. The slew bound at ss stands for
-# sign-off's 150 ps at tt. Sign-off counts each port register from the mean
-# of all registers of its clock, not of the port registers alone, so this
-# target is wrong (R10 record, section 3).
-export TOUCHUP_INPUT       = route_hold
-export TOUCHUP_PORT_CLOCKS = core_clk
-export TOUCHUP_PORT_SKIP   = $(CTS_PORT_SKIP)
-export TOUCHUP_PORT_WINDOW = 0.25
-export TOUCHUP_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 \
-                             sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
-export TOUCHUP_CLOCK_SLEW  = 0.22
-export TOUCHUP_CAP_MARGIN  = 10
-export TOUCHUP_HOLD_MARGIN = 0.1
-TOUCHUP_SETTINGS = TOUCHUP_INPUT TOUCHUP_PORT_CLOCKS TOUCHUP_PORT_SKIP TOUCHUP_PORT_WINDOW TOUCHUP_DELAY_CELLS \
+# clocks named that arrive more than the window after the mean of every
+# register of their clock get a tap fed from up to TOUCHUP_RAISE_LEVELS nets
+# higher in their branch, aimed at that mean plus the bias (the tap's own
+# wires are not extracted in the session); those more than the window
+# before it get delay cells. Sign-off allows 0.5 ns for core_clk. The slew
+# bound at ss stands for sign-off's 150 ps at tt.
+export TOUCHUP_INPUT         = route_setup
+export TOUCHUP_PORT_CLOCKS   = core_clk
+export TOUCHUP_PORT_SKIP     = $(CTS_PORT_SKIP)
+export TOUCHUP_PORT_WINDOW   = 0.25
+export TOUCHUP_RAISE_LEVELS  = 3
+export TOUCHUP_RAISE_BIAS    = 0.1
+export TOUCHUP_TAP_CELLS     = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export TOUCHUP_DELAY_CELLS   = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 \
+                               sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+export TOUCHUP_CLOCK_SLEW    = 0.22
+export TOUCHUP_REPAIR_DESIGN = 0
+export TOUCHUP_CAP_MARGIN    = 10
+export TOUCHUP_HOLD_MARGIN   = 0.1
+TOUCHUP_SETTINGS = TOUCHUP_INPUT TOUCHUP_PORT_CLOCKS TOUCHUP_PORT_SKIP TOUCHUP_PORT_WINDOW TOUCHUP_RAISE_LEVELS \
+                   TOUCHUP_RAISE_BIAS TOUCHUP_TAP_CELLS TOUCHUP_DELAY_CELLS TOUCHUP_REPAIR_DESIGN \
                    TOUCHUP_CLOCK_SLEW TOUCHUP_CAP_MARGIN TOUCHUP_HOLD_MARGIN RCX_RULES_MAX RCX_RULES_MIN ROUTE_REPAIR_DONT_USE SLEW_MARGIN \
                    ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN MAX_BUFFER_PERCENT PLACE_PADDING TIE_CELL_PADDING \
                    ROUTE_REROUTE_ITERATIONS

@@ -5,25 +5,25 @@
 # route of the changed nets only
 # ==============================================================================
 
-# The repair rounds before this stage (route_repair.tcl) each end in a
-# whole-block route, which gives every net new wires and the long ones new
-# antenna diodes, so their repairs were judged on wires that no longer
-# exist. In R09 that left 240 slew and 71 capacitance misses at ss, a setup
-# miss of 0.26 ns on 23 endpoints, and the port registers of core_clk spread
-# over 0.75 ns (the tree stage balances them on estimated wires only). This
-# stage repairs all four on the extracted parasitics of the last repair
-# round's database, and routes again only the nets that it touched; the last
-# antenna round follows in a stage of its own (route_antennas.tcl).
+# Repair between the slow-corner round (route_setup) and the fast-corner
+# round (route_hold), on the extracted parasitics of the slow round's
+# database. The tree stage balanced the port registers about their own mean
+# and on estimated wires, and sign-off counts them from the mean of every
+# register of their clock: in R09 the image FIFO's output registers of
+# core_clk came 0.54 to 0.62 ns after it (at most 0.5). Here a late group of
+# port registers gets a tap of its own, fed from higher in its branch, and
+# an early one delay cells; setup and hold at the slow corner are repaired,
+# and only the nets that changed are routed again. The fast-corner round
+# after this stage repairs hold at ff on these edits too.
 # The edited nets keep the parasitics of their old wires in this session
-# (EST-0027), so the repairs read them long until sign-off extracts again.
+# (EST-0027), so the repairs read them long until the next extraction.
 #
 # The slow corner alone is loaded, with maximum RC. With the fast corner
 # loaded as well, cfg_clk takes the slow latency up to its divider at the
 # fast corner too, and a trial of this stage on R09's database read -2.58 ns
 # of setup and -2.08 ns of hold at s_axil_awready and s_axil_arready, which
 # sign-off, one corner at a time, does not see; the repairs spent their
-# passes there. Hold is left to the fast-corner round before, and judged by
-# sign-off.
+# passes there.
 set session_corners {slow}
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] route_clean.tcl]
@@ -109,54 +109,190 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# Sign-off holds each port register within the window of the mean clock
+# arrival of every register of its clock (R10 record, section 3), so the
+# target is that mean, read here on the extracted wires. The registers of
+# the clock are the clock pins of its sequential cells, SRAMs and clock
+# gates aside, as sign-off lists its sinks.
+proc clock_mean {clock} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [$inst findITerm GCLK] ne "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/CLK]
+    set clocks [lmap c [get_property $pin clocks] {get_name $c}]
+    if {$clocks ne [list $clock]} {
+      continue
+    }
+    lappend times [arrival $pin]
+  }
+  if {[llength $times] == 0} {
+    error "no registers of $clock"
+  }
+  return [mean $times]
+}
+
 proc report_port_spread {registers} {
   dict for {clock names} $registers {
     set times [lmap name [dict keys $names] {arrival [sta::find_pin $name/CLK]}]
-    set average [mean $times]
+    set average [clock_mean $clock]
     set low  [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
-    puts [format "Port registers %-9s %4d  min %6.3f  mean %6.3f  max %6.3f ns, widest from the mean %5.3f ns" \
-      $clock [llength $times] $low $average $high [expr {max($high - $average, $average - $low)}]]
+    puts [format "Port registers %-9s %4d  min %6.3f  max %6.3f ns; mean of every register %6.3f ns, widest from it %5.3f ns" \
+      $clock [llength $times] $low $high $average [expr {max($high - $average, $average - $low)}]]
   }
 }
 
-# An early group of port registers on one leaf net gets a delay cell of its
-# own in front of its clock pins. The cell, or pair of cells, is chosen from
-# TOUCHUP_DELAY_CELLS by the arrival that it gives on the extracted wires,
-# nearest the mean of the other port registers of the clock, with the slew
-# at the clock pins at most TOUCHUP_CLOCK_SLEW at the slow corner (sign-off
-# holds clock pins to 150 ps at tt).
+# Tree and delay buffers: one input A, one output X
+proc is_buffer {inst} {
+  return [expr {![[$inst getMaster] isSequential] && [$inst findITerm A] ne "NULL" &&
+                [$inst findITerm X] ne "NULL" && [$inst findITerm B] eq "NULL"}]
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The nets above a leaf net, through buffers only, nearest first. A clock
+# gate ends the walk, since its registers must stay behind it.
+proc nets_above {net} {
+  set nets {}
+  set inst [driver $net]
+  while {$inst ne "" && [is_buffer $inst] && [llength $nets] < $::env(TOUCHUP_RAISE_LEVELS)} {
+    set net [[$inst findITerm A] getNet]
+    lappend nets $net
+    set inst [driver $net]
+  }
+  return $nets
+}
+
+# A late group of port registers on one leaf net gets a tap of its own at
+# the centre of the group, fed from a net higher in its branch: each net up
+# to TOUCHUP_RAISE_LEVELS above the leaf and each of TOUCHUP_TAP_CELLS is
+# tried, and the pair whose arrival on the group comes nearest the target
+# with the clock pins' slew at most TOUCHUP_CLOCK_SLEW is kept. The tap's own
+# nets have no extracted wires in this session, so the arrival read here is
+# early by their wire delay; the target is the clock's mean plus
+# TOUCHUP_RAISE_BIAS. An early group gets one or two delay cells of
+# TOUCHUP_DELAY_CELLS in front of its clock pins, chosen the same way, with
+# the clock's mean as target.
+# The incremental route follows every edit from here on.
+global_route -start_incremental
+
 set registers [port_registers]
 report_port_spread $registers
 set clock_cells 0
 set delay_groups 0
+set raised_groups 0
+set leaf_nets {}
 foreach clock $::env(TOUCHUP_PORT_CLOCKS) {
   if {![dict exists $registers $clock]} {
     error "no port registers of $clock"
   }
+  set average [clock_mean $clock]
   set times [dict create]
   foreach name [dict keys [dict get $registers $clock]] {
     dict set times $name [arrival [sta::find_pin $name/CLK]]
   }
-  set average [mean [dict values $times]]
   set early [dict create]
-  set others {}
+  set late [dict create]
   dict for {name time} $times {
+    set net [[[$block findInst $name] findITerm CLK] getNet]
     if {$time < $average - $::env(TOUCHUP_PORT_WINDOW)} {
-      set net [[[$block findInst $name] findITerm CLK] getNet]
       dict lappend early [$net getName] $name
-    } else {
-      lappend others $time
+    } elseif {$time > $average + $::env(TOUCHUP_PORT_WINDOW)} {
+      dict lappend late [$net getName] $name
     }
   }
-  set target [mean $others]
-  puts [format "Port registers %s: %d early, target %.3f ns" $clock \
-    [llength [concat {*}[dict values $early]]] $target]
+  puts [format "Port registers %s: mean of every register %.3f ns, %d early, %d late" $clock $average \
+    [llength [concat {*}[dict values $early]]] [llength [concat {*}[dict values $late]]]]
+
+  dict for {leaf_name names} $late {
+    set leaf [$block findNet $leaf_name]
+    set pins [lmap name $names {[$block findInst $name] findITerm CLK}]
+    set probe [sta::find_pin [lindex $names 0]/CLK]
+    set before_time [arrival $probe]
+    set xs {}
+    set ys {}
+    foreach name $names {
+      lassign [[$block findInst $name] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {int([mean $xs])}]
+    set y [expr {int([mean $ys])}]
+    set above [nets_above $leaf]
+    if {[llength $above] == 0} {
+      puts "  $leaf_name: no buffer above the leaf, left as it is"
+      continue
+    }
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(TOUCHUP_TAP_CELLS) 0]] \
+      clkport_${clock_cells}_0]
+    set tap_net [odb::dbNet_create $block clknet_port_${clock_cells}_0]
+    $tap_net setSigType CLOCK
+    [$tap findITerm X] connect $tap_net
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $tap_net
+    }
+    set target [expr {$average + $::env(TOUCHUP_RAISE_BIAS)}]
+    set best ""
+    set best_miss ""
+    foreach feed $above {
+      foreach cell $::env(TOUCHUP_TAP_CELLS) {
+        $tap swapMaster [[ord::get_db] findMaster $cell]
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect $feed
+        set time [arrival $probe]
+        set slew [tcl::mathfunc::max {*}[lmap name $names {slow_slew [sta::find_pin $name/CLK]}]]
+        set miss [expr {abs($time - $target)}]
+        if {$slew <= $::env(TOUCHUP_CLOCK_SLEW) && ($best eq "" || $miss < $best_miss)} {
+          set best [list $feed $cell $time]
+          set best_miss $miss
+        }
+      }
+    }
+    if {$best eq "" || [lindex $best 2] >= $before_time} {
+      # Nothing earlier within the slew bound: the group goes back
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $leaf
+      }
+      [$tap findITerm A] disconnect
+      odb::dbInst_destroy $tap
+      odb::dbNet_destroy $tap_net
+      puts "  $leaf_name: no tap comes earlier within the slew bound, left as it is"
+      continue
+    }
+    lassign $best feed cell
+    $tap swapMaster [[ord::get_db] findMaster $cell]
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $feed
+    lappend leaf_nets $leaf
+    incr clock_cells
+    incr raised_groups
+    puts [format "  %-40s %2d registers  %.3f -> %.3f ns  (%s from %s, %d levels up)" $leaf_name \
+      [llength $names] $before_time [arrival $probe] $cell [$feed getName] [expr {[lsearch $above $feed] + 1}]]
+  }
+
   dict for {feed_name names} $early {
     set feed [$block findNet $feed_name]
     set pins [lmap name $names {[$block findInst $name] findITerm CLK}]
     set probe [sta::find_pin [lindex $names 0]/CLK]
-    set before [arrival $probe]
+    set before_time [arrival $probe]
     lassign [[$block findInst [lindex $names 0]] getLocation] x y
     # Two cells in a row: the first drives the second, the second the pins
     set cells {}
@@ -206,7 +342,7 @@ foreach clock $::env(TOUCHUP_PORT_CLOCKS) {
       }
       set time [arrival $probe]
       set slew [tcl::mathfunc::max {*}[lmap name $names {slow_slew [sta::find_pin $name/CLK]}]]
-      set miss [expr {abs($time - $target)}]
+      set miss [expr {abs($time - $average)}]
       if {$slew <= $::env(TOUCHUP_CLOCK_SLEW) && ($best eq "" || $miss < $best_miss)} {
         set best $choice
         set best_miss $miss
@@ -235,10 +371,11 @@ foreach clock $::env(TOUCHUP_PORT_CLOCKS) {
       incr clock_cells 2
     }
     incr delay_groups
-    puts [format "  %-40s %2d registers  %.3f -> %.3f ns  (%s)" $feed_name [llength $names] $before \
+    puts [format "  %-40s %2d registers  %.3f -> %.3f ns  (%s)" $feed_name [llength $names] $before_time \
       [arrival $probe] [join $best " + "]]
   }
 }
+puts "Port-register taps: $raised_groups leaf nets"
 puts "Port-register delay cells: $clock_cells on $delay_groups leaf nets"
 report_port_spread $registers
 
@@ -256,7 +393,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-global_route -start_incremental
 
 # repair_design stops with RSZ-3006 on a net in front of a dont_touch SRAM pin
 # buffer, so the hold is lifted for the repairs (as in route_repair.tcl).
@@ -265,15 +401,20 @@ foreach name $pin_buffers {
   [$block findInst $name] setDoNotTouch 0
 }
 set_dont_use $::env(ROUTE_REPAIR_DONT_USE)
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(TOUCHUP_CAP_MARGIN)
-report_state "After slew and capacitance repair"
+# In R10 this repair read the edited nets on their old extracted wires
+# (EST-0027), stacked buffers on them, and setup at sign-off came out 1.1 ns
+# worse; it runs only with TOUCHUP_REPAIR_DESIGN = 1.
+if {$::env(TOUCHUP_REPAIR_DESIGN)} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(TOUCHUP_CAP_MARGIN)
+  report_state "After slew and capacitance repair"
+}
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) \
   -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
-# The port-register delay cells come late on the scan links into their
-# registers: in the first trial on R09's database hold read -0.12 ns at ss
-# after them. Hold is repaired here at the slow corner, with a margin that
-# stands for the fast corner, where the delay cells and the data paths both
-# run about twice as fast.
+# The taps bring the port registers' clock earlier and the delay cells
+# later, which moves hold on the paths from and into them. Hold is repaired
+# here at the slow corner; the fast-corner round (route_hold.tcl) follows
+# this stage and repairs it at ff (in R10, where this stage came after that
+# round, a margin of 0.1 ns at ss left -0.10 ns at ff and tt).
 repair_timing -hold -hold_margin $::env(TOUCHUP_HOLD_MARGIN) \
   -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
 foreach name $pin_buffers {
@@ -321,6 +462,11 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+# The leaf nets that gave registers to a tap lost those pins, and their old
+# wires still reach them.
+foreach net $leaf_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]
