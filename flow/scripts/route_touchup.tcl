@@ -408,7 +408,11 @@ if {$::env(TOUCHUP_REPAIR_DESIGN)} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(TOUCHUP_CAP_MARGIN)
   report_state "After slew and capacitance repair"
 }
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) \
+# No gate cloning: in the first run of this stage between the rounds, a
+# clone (clone34921, a clkbuf_16) was left driving only antenna diodes, and
+# once the fast-corner round took the diodes out before its whole-block
+# route, its output pin had no guide and the router stopped (DRT-0222).
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_gate_cloning \
   -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
 # The taps bring the port registers' clock earlier and the delay cells
 # later, which moves hold on the paths from and into them. Hold is repaired
@@ -421,6 +425,28 @@ foreach name $pin_buffers {
   [$block findInst $name] setDoNotTouch 1
 }
 report_state "After repair, before legalization"
+
+# A cell that this stage added or changed must drive more than diodes
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach sink [[$iterm getNet] getITerms] {
+      if {$sink ne $iterm && [[[$sink getInst] getMaster] getName] ne $::env(DIODE_CELL)} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [[$iterm getNet] getBTerms]] == 0} {
+      error "$name drives no load after the repairs"
+    }
+  }
+}
 
 # Cells that the repair left as they were are locked while the new and
 # resized ones are legalized, so that only their own nets need new wires.
