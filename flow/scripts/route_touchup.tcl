@@ -426,7 +426,15 @@ foreach name $pin_buffers {
 }
 report_state "After repair, before legalization"
 
-# A cell that this stage added or changed must drive more than diodes
+# The repairs count antenna diodes as loads without timing, and a split of
+# a net's loads can leave a new buffer that drives only diodes: in the first
+# run of this stage between the rounds a clone (clone34921, a clkbuf_16) was
+# left so, and the next run's setup repair left a buffer named split. Once
+# the fast-corner round takes the diodes out before its whole-block route,
+# such a cell's output pin has no guide and the router stops (DRT-0222). A
+# new buffer that drives only diodes gives them back to its input net and
+# goes; any other cell that drives no load stops the stage.
+set unloaded 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
@@ -436,17 +444,40 @@ foreach inst [$block getInsts] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
+    set net [$iterm getNet]
     set loads 0
-    foreach sink [[$iterm getNet] getITerms] {
-      if {$sink ne $iterm && [[[$sink getInst] getMaster] getName] ne $::env(DIODE_CELL)} {
+    set diodes {}
+    foreach sink [$net getITerms] {
+      if {$sink eq $iterm} {
+        continue
+      }
+      if {[[[$sink getInst] getMaster] getName] eq $::env(DIODE_CELL)} {
+        lappend diodes $sink
+      } else {
         incr loads
       }
     }
-    if {$loads == 0 && [llength [[$iterm getNet] getBTerms]] == 0} {
-      error "$name drives no load after the repairs"
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+      continue
     }
+    if {![dict exists $before $name] && [is_buffer $inst]} {
+      set feed [[$inst findITerm A] getNet]
+      foreach diode $diodes {
+        $diode disconnect
+        $diode connect $feed
+      }
+      [$inst findITerm A] disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      lappend leaf_nets $feed
+      incr unloaded
+      puts "New buffer $name drove only [llength $diodes] diodes: they go back to [$feed getName], and it goes"
+      break
+    }
+    error "$name drives no load after the repairs"
   }
 }
+puts "New buffers that drove only diodes, removed: $unloaded"
 
 # Cells that the repair left as they were are locked while the new and
 # resized ones are legalized, so that only their own nets need new wires.
@@ -489,7 +520,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The leaf nets that gave registers to a tap lost those pins, and their old
+# The leaf nets that gave registers to a tap lost those pins, and the nets
+# that took back the diodes of a removed buffer gained some; their old
 # wires still reach them.
 foreach net $leaf_nets {
   dict set touched [$net getName] $net
