@@ -46,6 +46,8 @@ T01 and the kit's KLayout deck from R01 on.
    R10    R09 with a routed touch-up stage  sign-off     -1.34    -2.89    -0.099   0         0      592,602 um2
    E06    ECO, incremental route, on R09    detailed rt  -6.10    -206.44  n/a      n/a       n/a    291 cells added
    R11    R09's chain at the landed flow    sign-off     -0.26    -1.08    +0.028   0         0      588,105 um2
+   C05    tree-stage port taps, branch      clock tree   +0.18    0.00     n/a      n/a       n/a    not recorded
+   R12    touch-up between routed rounds    sign-off     +0.063   0.00     +0.026   0         0      588,329 um2
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
@@ -66,8 +68,13 @@ resizing; its route was stopped at 2,063 violations after ten passes.
 From R01 on the
 figures are the sign-off command's, with extracted parasitics, and the hold
 column is the fast corner's; R01 also misses hold by 0.83 ns at the slow
-corner. The main figures of R09 stand in ``signoff.csv``. R10's touch-up
+corner. Up to R11, ``signoff.csv`` held R09's figures. R10's touch-up
 stage made setup, hold, port skew and antennas worse and is left out of the
 default flow (R10 record). R11 is ``RECORD=1 make signoff`` at ``ec435ba``
 from R09's stages up to the fast-corner round; its final DEF is identical to
-R09's, and so are its figures (``r11_signoff_excerpt.txt``).
+R09's, and so are its figures (``r11_signoff_excerpt.txt``). C05's figures
+are its tree stage's own after repair, at 6 threads, on a branch that the
+main flow does not hold (C05 record). R12's are R12b's sign-off, the closing
+run at ``19567f7`` on the database of R12's third attempt, whose touch-up now
+runs between the slow- and fast-corner rounds; setup and port skew pass
+there, and ``signoff.csv`` holds its figures (R12 record).
