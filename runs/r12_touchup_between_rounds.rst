@@ -161,3 +161,21 @@ registers moved off the pin row, is the next step; neither is tried.
 Antenna. Ten nets are left after the last round converged with no router
 violations (three in R09). The round repairs on the router's wires and
 stops at its pass limit.
+
+5 The ECO steps of R12b
+=======================
+
+The zone-width ECO stage ran on R12's final database after the nine base
+steps of ``make signoff`` had passed (37 min). The patch added its 291
+cells (12 flops, 279 gates, 232 outside the ECO rooms). On placement
+estimates setup read +0.15 ns before the patch, -5.75 ns after it, and
+-4.18 ns after the repair resized 80 cells (46 counted as added or
+resized). The whole-block global route had no overflow this time (GRT-0116
+in R09 and R11), and its antenna repair inserted 1,653 diodes. The router
+went 62,936, 39,198, 37,005, 6,862, 1,783, 1,196, 728, 565, 194, 132, 49,
+19, 4, 4, 1, 1 and 0 violations in 17 passes. The antenna round after it
+found 109 antenna nets and was inserting diodes when the run was stopped,
+about 65 minutes into the ECO stage, to land. No ECO database was saved,
+and ``make signoff`` printed no closing line. Even with a converged route,
+the diodes alone exceed the ECO's limit of 300 cells added or moved, and
+the setup miss of the new logic stands (E04, section 4).

@@ -9,53 +9,50 @@ transmit-receive pairs. It is one flat block, `nakusp_tfm`, in sky130hd at
 on an L-shaped outline whose lower-right quarter is left to the receive
 front-end.
 
-<img src="runs/routed.png" width="480" alt="Routed layout of run R09 (R11 is the same)">
+<img src="runs/routed.png" width="480" alt="Routed layout of run R12">
 
 The block is routed to GDS but **not signed off**. The last sign-off run,
-R11 (`RECORD=1 make signoff` in a clean clone of commit `ec435ba`, whose
-build folder held R09's identical stages up to the fast-corner round),
-gives SIGNOFF OPEN: 25 of its checks pass, and slack, clocks, electrical
-and antenna are open, each miss with its figure and cause in
-`signoff/pending`. Its figures equal R09's (commit `93c08ba`), from which
-the table below is taken; R09 was the first `make signoff` to print its
-closing line (`8 passed, 5 failed in 141 min`, from the slow-corner round
-on). R11's closing line: `make signoff: 9 passed, 4 failed in 60 min` (from the last antenna stage on), the four being the ECO steps. The RTL is
+R12b (`RECORD=1 make signoff` in a clean clone of commit `19567f7`, whose
+build folder held the stages of run R12's third attempt, so that no layout
+stage ran again), gives SIGNOFF OPEN: 27 of its checks pass, slack and
+clocks among them, and electrical (slew and capacitance) and antenna are
+open, each miss with its figure and cause in `signoff/pending`. R12 ran
+the flow from the slow-corner round on, with the touch-up between the
+routed rounds (R12 record). R12b printed no closing line: its nine base steps (layout, views, picture, sign-off, floorplan, clock, SRAM-pin, scan and reset checks) passed in 37 min, and it was stopped in the zone-width ECO's antenna round, about 65 min into the ECO stage, to land. The RTL is
 frozen at commit `d55b527` with a die of 3833.64 x 2556.80 um (7,351,388 um2
 over the L). The zone-width revision exists as patches, a bench and an ECO
 stage whose patch passes equivalence; its route has not converged (E04,
-E06), and in R09 and R11 its whole-block global route stopped with
-congestion.
+E06), and in R09 and R11 its whole-block global route stopped with congestion. On R12's database (R12b) that route had no overflow and its router reached 0 violations in 17 passes, but the route added 1,653 antenna diodes against the limit of 300 cells added or moved, and the new logic still misses setup (-4.18 ns after resizing, placement estimates).
 
 ## Targets and results
 
-The figures come from sign-off run R09 (records in `runs/`; R11 gave the
-same), at the slow
+The figures come from sign-off run R12b (records in `runs/`), at the slow
 corner (ss, 1.60 V, 100 C) for setup and at every corner for hold, with
 extracted parasitics (maximum RC at ss, minimum at ff, nominal at tt) and 5%
 OCV, unless stated otherwise.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Core clock 80 MHz at ss with OCV, 375 ps setup uncertainty | **missed**: func WNS -0.26 ns, 23 endpoints, TNS -1.08 ns, worst `u_acq_fifo.rd_gray[3]` to `u_ingest.transmit[3]` | R09 |
-| Hold met at every corner, 50 ps uncertainty | met in both modes: +0.028 ns at ff, +0.047 ns at tt, +0.185 ns at ss; removal met at every corner | R09 |
-| AXI4-Lite clock 40 MHz, divided, synchronous | `cfg_clk` from the divider's gate, forwarded on `s_axil_aclk`; its registers 5.017 to 5.137 ns at ss | R09 |
-| Acquisition clock 40 MHz, asynchronous | Gray-pointer FIFO; crossings pass | R09 |
-| Port delays 8.75 ns (acq), 6.8 ns (image), 11.25 ns (AXI4-Lite) | in the SDC of both modes; every switching port buffered; **missed** port skew: `core_clk` port registers up to 0.62 ns (image FIFO outputs, 5.46 ns) from the mean of all `core_clk` registers (4.84 ns) at ss, at most 0.5 | R09 |
-| Modes func and shift at 25 MHz | both timed at three corners | R09 |
-| Full scan, clock gating | 8,121 scan flops in eight chains of one domain each; 62 test-enabled clock gates; scan shift simulation passes on the routed netlist | R09 |
-| Clock trees (specification, section 2.3) | own recursive-bisection trees, clock gates at the centre of their registers; clock-pin slew 117 ps at tt (at most 150), met; core_clk 4.679 to 5.900 ns at ss (skew 1.221 ns) | R09 |
+| Core clock 80 MHz at ss with OCV, 375 ps setup uncertainty | met: func WNS +0.063 ns, TNS 0, worst `u_acq_fifo.rd_gray[3]` to `u_ingest.transmit[3]`; shift WNS +2.06 ns | R12b |
+| Hold met at every corner, 50 ps uncertainty | met in both modes: +0.026 ns at ff, +0.042 ns at tt, +0.214 ns at ss; removal met at every corner | R12b |
+| AXI4-Lite clock 40 MHz, divided, synchronous | `cfg_clk` from the divider's gate, forwarded on `s_axil_aclk`; its registers 4.664 to 4.752 ns at ss | R12b |
+| Acquisition clock 40 MHz, asynchronous | Gray-pointer FIFO; crossings pass | R12b |
+| Port delays 8.75 ns (acq), 6.8 ns (image), 11.25 ns (AXI4-Lite) | in the SDC of both modes; every switching port buffered; port skew met: worst 0.436 ns over the clocks (sign-off's figure), `core_clk` port registers within 0.419 ns of the mean of all `core_clk` registers (4.810 ns) at ss, at most 0.5; late image FIFO outputs moved onto taps higher in their branch by the touch-up stage | R12b |
+| Modes func and shift at 25 MHz | both timed at three corners | R12b |
+| Full scan, clock gating | 8,121 scan flops in eight chains of one domain each; 62 test-enabled clock gates; scan shift simulation passes on the routed netlist | R12b |
+| Clock trees (specification, section 2.3) | own recursive-bisection trees, clock gates at the centre of their registers, port-register taps on the routed database; clock-pin slew 149 ps at tt (at most 150), met; core_clk 4.341 to 5.847 ns at ss (skew 1.506 ns), acq_clk 2.715 to 3.310 ns | R12b |
 | L outline, bounding box 3:2, notch lower right, 45% start | die 3833.64 x 2556.80 um, 7,351,388 um2 over the L; 44.94% at floorplan | P06 |
-| Pins: acquisition on notch edges, image left, AXI4-Lite and clocks top | floorplan check passes | R09 |
-| Signals on met1 to met4, grid on met4 and met5 | routing check passes, 0 router violations, 3,877 mm of signal wire | R09 |
-| Slew, capacitance, antennas | **missed**: 240 pins over 0.75 ns at ss (worst 1.28 ns, on antenna diodes of long nets), 35 at tt, none at ff; 71 capacitance misses at ss (worst 183.5 fF on `sign_bank_3` `dout1[17]`, against 27.56 fF); 3 nets over the antenna ratio | R09 |
-| Static IR drop within 3% per rail, 6 mW per SRAM | 1.84% worst rail (33.1 mV); every supply pin connected | R09 |
-| DRC and LVS | kit's KLayout deck: 0 markers; LVS with Magic: clean (SRAMs as the kit's black boxes) | R09 |
-| Power, sustained workload | 138.7 mW at tt | R09 |
-| Amplitude pass 4 cycles per pixel per transmit (at most 6144) | 6144 cycles | R09 |
-| Coherence pass 4 cycles per pixel without refetches (at most 98,304 lane-cycles) | (7069 - 925) x 16 = 98,304 | R09 |
-| Every output beat on the base RTL's cycle | RTL and both netlists match the trace in the gate simulations | R09 |
-| Bench, coverage, mutants | 12 of 12 runs; coverage and mutant bars pass; survivors listed in B01 and R01 | R09 |
-| About 36,000 cells | 37,636 synthesized, 35,528 logic cells after layout, 61,063 placed cells in all; 588,105 um2 of cells placed | R09 |
+| Pins: acquisition on notch edges, image left, AXI4-Lite and clocks top | floorplan check passes | R12b |
+| Signals on met1 to met4, grid on met4 and met5 | routing check passes, 0 router violations, 3,883 mm of signal wire | R12b |
+| Slew, capacitance, antennas | **missed**: 283 pins over 0.75 ns at ss (worst 1.154 ns, on antenna diodes of long nets), none at tt and ff; 83 capacitance misses at ss (worst 217.1 fF on `sign_bank_3` `dout1[18]`, against 27.56 fF; SRAM read outputs routed around a crowded band); 10 nets over the antenna ratio | R12b |
+| Static IR drop within 3% per rail, 6 mW per SRAM | 1.84% worst rail (33.2 mV); every supply pin connected | R12b |
+| DRC and LVS | kit's KLayout deck: 0 markers; LVS with Magic: clean (SRAMs as the kit's black boxes) | R12b |
+| Power, sustained workload | 138.8 mW at tt | R12b |
+| Amplitude pass 4 cycles per pixel per transmit (at most 6144) | 6144 cycles | R12b |
+| Coherence pass 4 cycles per pixel without refetches (at most 98,304 lane-cycles) | (7069 - 925) x 16 = 98,304 | R12b |
+| Every output beat on the base RTL's cycle | RTL and both netlists match the trace in the gate simulations | R12b |
+| Bench, coverage, mutants | 12 of 12 runs; coverage and mutant bars pass; survivors listed in B01 and R01 | R12b |
+| About 36,000 cells | 37,636 synthesized, 35,528 logic cells after layout, 61,064 placed cells in all; 588,329 um2 of cells placed | R12b |
 
 ## Building
 
@@ -88,9 +85,9 @@ Makefile), because the placer and the repairs give other results at another
 count. Run R01 was synthesized with 4 and laid out with 8, so it does not
 repeat exactly from a clean checkout. `make ci` runs the sign-off checks
 beside the flow to the placed database; `.ci/run` in a clean clone of commit
-`ec435ba` with an empty HOME printed `CI: 6 passed, 0 failed` in 29.9 min at
-low priority beside the sign-off command of R10 and the layout of R11 (22.9
-min at `ffda1d0` beside two routed repair runs, about 23 min alone at
+`19567f7` with an empty HOME printed `CI: 6 passed, 0 failed` in 29.7 min at
+low priority beside the zone-width ECO's route of R12b (28.1 min at
+`1afb070` beside R12's fast-corner round, 29.9 min at `ec435ba`, about 23 min alone at
 `38eeced`, 33 min at R01). The zone-width revision and the
 reports have commands of their own.
 
@@ -108,15 +105,15 @@ Closed: the specification, interface and integration documents, the
 reference model, the RTL at 16 lanes (frozen at `d55b527`), the
 self-checking bench (12 runs), the coverage and mutant bars, the
 constraints of both modes, and a flow from synthesis to GDS with the
-hand-off views. In sign-off runs R09 and R11, lock, design, bench, coverage,
+hand-off views. In sign-off run R12b, lock, design, bench, coverage,
 mutants, gate simulation, size, equivalence, RTL, structure, crossings,
 placement, macros, grid, routing, power, IR, DRC, LVS, corners,
-parasitics, SDC, constraints, exceptions and goals pass. On R09's routed
-netlist the eight scan chains shift every bit, the four-state reset
-simulation leaves no control output unknown, and the floorplan check
-passes.
+parasitics, slack, clocks, SDC, constraints, exceptions and goals pass.
+On R12's routed netlist the eight scan chains shift every bit, the
+four-state reset simulation leaves no control output unknown, and the
+floorplan check passes.
 
-Since R01 (records C02 to C04, R02 to R11, E01 to E06):
+Since R01 (records C02 to C05, R02 to R12, E01 to E06):
 
 - The clock trees are built by the flow's own script: recursive bisection
   of the sinks, buffered levels chosen by net load, each clock gate fed as
@@ -157,32 +154,46 @@ Since R01 (records C02 to C04, R02 to R11, E01 to E06):
 
 Open, each sign-off miss with its figure in `signoff/pending`:
 
-- R09's misses (R08 and R09 record, section 3): setup -0.26 ns at ss on
-  23 endpoints, `core_clk` port skew 0.62 ns, 240 slew and 71 capacitance
-  misses at ss on SRAM outputs and antenna diodes of long nets, and 3
-  antenna nets. The diodes of each whole-block route come after the slow
-  round's slew repair, and its setup repair reads the wires that the route
-  then replaces. Sign-off counts port skew from the mean of all registers
-  of the clock (4.84 ns for `core_clk` in R09), while the tree stage
-  balances the port registers about their own mean (5.31 ns), on estimated
-  wires; the late image FIFO outputs (5.38 to 5.46 ns) are the misses.
-- R10 (commit `9ba8f52`) tried a touch-up stage on the routed database
-  (`route_touchup`): port-register clock delays, slew, capacitance, setup
-  and slow-corner hold repair on extracted parasitics, and an incremental
-  route of its 831 nets, which converged in 23 passes. Sign-off was worse
-  than R09's: setup -1.34 ns, hold -0.10 ns at ff, port skew 0.70 ns, 45
-  antenna nets (R10 record). The stage aimed at the wrong port-skew mean,
-  its slew repair read the edited nets on their old wires, and its
-  in-session antenna round did not converge. It is left out of the default
-  chain (`ANTENNA_INPUT=route_touchup` puts it back).
+- R12's misses (R12 record, section 4): 283 slew misses at ss on antenna
+  diodes of long nets and their loads (tt and ff met), 83 capacitance
+  misses on SRAM read outputs, and 10 antenna nets. The diodes of each
+  whole-block route come after the repairs that judged the nets' slews,
+  and a slew repair that reads the new wires is not written. The SRAM read
+  outputs have their capture registers beside the pins, yet their routes
+  leave the crowded band above the sign banks' top edge and come back
+  (R11's `sign_bank_3.dout1[17]` ran 350 um east and back, with 24 diodes).
+  The clock-pin slew at tt passes by 1 ps (149 ps).
+- R12 (R12 record) put the touch-up stage between the slow- and
+  fast-corner rounds, so that the fast round's hold repair and
+  whole-block route follow its edits. It balances port registers about
+  the mean of every register of their clock, as sign-off counts them
+  (R10 record, section 3), with taps fed from higher in their branch, and
+  repairs setup and hold at ss without a slew repair on stale wires. Setup
+  went from -0.26 to +0.063 ns and port skew from 0.62 to 0.42 ns for
+  `core_clk`; slew at tt is met; capacitance and antenna counts rose (71 to
+  83, 3 to 10).
+- R10 (commit `9ba8f52`) tried the touch-up after the fast-corner round,
+  aimed at the port registers' own mean, with a slew repair on the edited
+  nets' old wires: setup -1.34 ns, hold -0.10 ns at ff, port skew 0.70 ns,
+  45 antenna nets (R10 record).
+- The tree stage still balances port registers about their own mean. The
+  fix at the cause (C05, branch `tree-port-mean`) took the latest
+  `core_clk` port register at the tree stage from up to 0.87 to 0.40 ns
+  after the clock's mean; it is not in the main flow, since it sends the
+  closing run back to the tree (about five hours with sign-off).
 - From R07 to R09: diodes taken out before each whole-block route (146 to
   3 antenna nets), the last antenna round in a stage of its own, the fast
   round with both corners loaded (setup -1.14 to -0.26 ns, hold met), weak
   buffers left out of the routed repairs (worst slew 2.77 to 1.28 ns).
 - R09 is the first `make signoff` to print its closing line; its ECO stage
-  stopped in its whole-block global route with congestion (GRT-0116), so
-  the ECO's views, sign-off and scan simulation failed for want of a
-  database.
+  stopped in its whole-block global route with congestion (GRT-0116), as
+  R11's did. In R12b, on R12's database, the ECO's whole-block route had no
+  overflow and routed from 62,936 to 0 router violations in 17 passes;
+  its global route's antenna repair put in 1,653 diodes, which count
+  against the 300-cell limit, and 109 antenna nets were left after the
+  router. The run was stopped in the ECO's antenna round, so no ECO
+  database, views, sign-off or scan simulation exist (R12 record,
+  section 5).
 - The zone-width ECO's incremental route never converged (E04; in E06, on
   R09's database with 30 passes allowed, it went from 23,611 to 2,063
   violations in ten passes and was stopped). The stage
