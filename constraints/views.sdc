@@ -30,7 +30,12 @@ set_case_analysis 0 [get_ports scan_en]
 
 source $constraints_folder/derates.tcl
 source $constraints_folder/macros.tcl
-source $constraints_folder/ports_drive.tcl
+# The loads of ports_drive.tcl, without its driving cell: the model writer
+# counts a clock port's driving cell into every arc, which would make hold
+# at the chip's top read better than on the flat netlist. The chip's own
+# drivers come in at the top.
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports m_img_*]
 
 # ============================================================================
 # Ports

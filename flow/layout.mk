@@ -279,7 +279,17 @@ export FINAL_INPUT ?= route_hold
 # After the fast-corner round, a last antenna round runs in a stage of its
 # own (route_antennas.tcl), and the final database comes from it.
 export FINAL_SOURCE = $(if $(filter route_hold,$(FINAL_INPUT)),route_antennas,$(FINAL_INPUT))
-export ANTENNA_INPUT ?= route_hold
+export ANTENNA_INPUT ?= route_electrical
+
+# Slew and capacitance repair on the extracted fast round's database
+# (route_electrical.tcl): SRAM output nets routed again on their own, other
+# long data nets buffered every ELECTRICAL_WIRE_LENGTH um, clock nets routed
+# again with ELECTRICAL_CLOCK_NETS = 1. The antenna round reads its database.
+export ELECTRICAL_INPUT       ?= route_hold
+export ELECTRICAL_WIRE_LENGTH ?= 400
+export ELECTRICAL_CLOCK_NETS  ?= 0
+ELECTRICAL_SETTINGS = ELECTRICAL_INPUT ELECTRICAL_WIRE_LENGTH ELECTRICAL_CLOCK_NETS RCX_RULES_MAX ROUTE_REPAIR_DONT_USE \
+                      SLEW_MARGIN TOUCHUP_CAP_MARGIN PLACE_PADDING TIE_CELL_PADDING ROUTE_REROUTE_ITERATIONS DIODE_CELL
 
 # The touch-up (route_touchup.tcl) runs between the slow-corner round and the
 # fast-corner round, which reads its database (HOLD_INPUT); HOLD_INPUT =
@@ -288,7 +298,10 @@ export ANTENNA_INPUT ?= route_hold
 # stale wires, and made setup, hold, port skew and antennas worse (R10
 # record).
 export HOLD_INPUT ?= route_touchup
-ROUTE_ANTENNA_SETTINGS = ANTENNA_INPUT DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN ROUTE_ANTENNA_ITERATIONS
+# Antenna rounds in that stage: the second routes the nets left again
+# without their diodes and repairs them once more.
+export ANTENNA_ROUNDS ?= 2
+ROUTE_ANTENNA_SETTINGS = ANTENNA_INPUT DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN ROUTE_ANTENNA_ITERATIONS ANTENNA_ROUNDS
 
 # Touch-up on extracted parasitics (route_touchup.tcl). Port registers of the
 # clocks named that arrive more than the window after the mean of every

@@ -17,22 +17,119 @@
 # antenna nets.
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] route_clean.tcl]
-open_stage $::env(ANTENNA_INPUT)
+source [file join [file dirname [info script]] diodes.tcl]
+# Nets named in an antenna report
+proc antenna_report_nets {report} {
+  if {![file exists $report]} {
+    error "no antenna report $report"
+  }
+  set nets {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)$} $line -> name]} {
+      lappend nets $name
+    }
+  }
+  close $file
+  return $nets
+}
+
+# The nets named lose their antenna diodes and their wires and are routed
+# again on their own (incremental global route, bounded router passes). The
+# antenna repair leaves a net that already has diodes as it is (GRT-0243),
+# so a net that still breaks the rule after a round is routed again bare,
+# and the next round can give it diodes where its new wires need them.
+# Returns the number of router violations left.
+proc reroute_bare {names drc_report iterations} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set nets {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name"
+    }
+    lappend nets $net
+  }
+  set diodes [remove_diodes $nets]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "Routed again bare: [llength $names] nets, $diodes diodes removed"
+  # As in route_electrical.tcl, the guides may cross full cells (GRT-0232)
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+  return [llength [drc_markers $drc_report]]
+}
+
+set report $::env(BUILD_DIR)/reports/route_antennas.rpt
+set drc_report $::env(BUILD_DIR)/reports/route_antennas_drc.rpt
+
+if {![info exists ::env(ANTENNA_SECOND_ROUND)]} {
+  open_stage $::env(ANTENNA_INPUT)
+  set ::clock_tree_built 1
+  read_constraints
+
+  # The round's fallback restores the router report of the database it
+  # starts from: that of the last repair round.
+  file copy -force $::env(BUILD_DIR)/reports/$::env(ANTENNA_INPUT)_drc.rpt $drc_report
+  set kept ""
+  set after_first [antenna_round $report $drc_report [stage_path route_antennas].before_antennas kept]
+  if {$kept ne ""} {
+    file rename -force $kept [stage_path route_antennas]
+    exit
+  }
+  if {![design_is_routed]} {
+    error "nets left unrouted"
+  }
+  save_stage route_antennas
+
+  # A second round for the nets left, in a session of its own: in R12 this
+  # stage went from 157 antenna nets to 10, and its repair passed over nets
+  # that already had diodes (GRT-0243). The detailed router keeps the
+  # instance names of its first run for the rest of a session, and the
+  # renumbered diodes of the second round stopped it there (DRT-0297).
+  if {$after_first > 0 && $::env(ANTENNA_ROUNDS) > 1} {
+    exec env ANTENNA_SECOND_ROUND=1 openroad -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr
+  }
+  exit
+}
+
+# Second round: the nets left are routed again bare and repaired once more.
+# If either step leaves router violations, the first round's database,
+# already saved, goes on with its antenna nets.
+open_stage route_antennas
 set ::clock_tree_built 1
 read_constraints
-
-# The round's fallback restores the router report of the database it
-# starts from: that of the last repair round.
-set drc_report $::env(BUILD_DIR)/reports/route_antennas_drc.rpt
-file copy -force $::env(BUILD_DIR)/reports/$::env(ANTENNA_INPUT)_drc.rpt $drc_report
-set kept ""
-antenna_round $::env(BUILD_DIR)/reports/route_antennas.rpt $drc_report \
-  [stage_path route_antennas].before_antennas kept
-if {$kept ne ""} {
-  file rename -force $kept [stage_path route_antennas]
+set left [antenna_report_nets $report]
+if {[llength $left] == 0} {
+  error "no antenna nets in $report for the second round"
+}
+file copy -force $drc_report $drc_report.first_round
+file copy -force $report $report.first_round
+proc keep_first_round {reason} {
+  global drc_report report
+  puts "Second antenna round: $reason; the first round's database goes on"
+  file copy -force $drc_report $drc_report.second_round
+  file rename -force $drc_report.first_round $drc_report
+  file rename -force $report.first_round $report
   exit
+}
+set markers [reroute_bare $left $drc_report $::env(ROUTE_ANTENNA_ITERATIONS)]
+if {$markers > 0 || ![design_is_routed]} {
+  keep_first_round "$markers router violations after routing [llength $left] nets again"
+}
+set kept ""
+antenna_round $report $drc_report [stage_path route_antennas].before_second kept
+if {$kept ne ""} {
+  file delete $kept
+  keep_first_round "its diodes left router violations"
 }
 if {![design_is_routed]} {
   error "nets left unrouted"
 }
+file delete $drc_report.first_round $report.first_round
 save_stage route_antennas
