@@ -126,15 +126,19 @@ if {$::env(ELECTRICAL_CLOCK_NETS)} {
 # The incremental route follows every edit from here on.
 global_route -start_incremental
 
-# Every cell's place and master before the edits
+# The nets named lose their antenna diodes, and the diodes left are
+# numbered again (diodes.tcl)
+set diodes_removed [remove_diodes [concat [dict values $reroute] [dict values $rebuffer]]]
+puts "Antenna diodes removed: $diodes_removed"
+
+# Every cell's place and master before the other edits. Taken after the
+# diodes are numbered again: taken before, in R13, the renamed diodes
+# counted as new cells, and 840 nets were routed again where about 140
+# needed it.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-
-# The nets named lose their antenna diodes
-set diodes_removed [remove_diodes [concat [dict values $reroute] [dict values $rebuffer]]]
-puts "Antenna diodes removed: $diodes_removed"
 
 # Data nets: buffered by length on placement estimates, every other net held
 set new_buffers 0
