@@ -48,6 +48,8 @@ T01 and the kit's KLayout deck from R01 on.
    R11    R09's chain at the landed flow    sign-off     -0.26    -1.08    +0.028   0         0      588,105 um2
    C05    tree-stage port taps, branch      clock tree   +0.18    0.00     n/a      n/a       n/a    not recorded
    R12    touch-up between routed rounds    sign-off     +0.063   0.00     +0.026   0         0      588,329 um2
+   T13    electrical stage trials a to c    routed rep.  +0.01    0.00     +0.02    n/a       n/a    not recorded
+   R13    electrical stage, antenna rounds  sign-off     +0.001   0.00     +0.022   0         0      586,205 um2
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
@@ -77,4 +79,9 @@ are its tree stage's own after repair, at 6 threads, on a branch that the
 main flow does not hold (C05 record). R12's are R12b's sign-off, the closing
 run at ``19567f7`` on the database of R12's third attempt, whose touch-up now
 runs between the slow- and fast-corner rounds; setup and port skew pass
-there, and ``signoff.csv`` holds its figures (R12 record).
+there (R12 record). T13's figures are trial T13c's own reading (the kit's
+extraction at ss and ff, one corner a session, flow SDC) on R12's stages;
+T13a and T13b are in the R13 record, section 3. R13's are the sign-off of
+R13b and of the closing run R13c at ``79e9165``, on T13c's database, which
+equal each other; antenna passes there, and ``signoff.csv`` holds R13c's
+figures (R13 record).

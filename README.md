@@ -9,50 +9,60 @@ transmit-receive pairs. It is one flat block, `nakusp_tfm`, in sky130hd at
 on an L-shaped outline whose lower-right quarter is left to the receive
 front-end.
 
-<img src="runs/routed.png" width="480" alt="Routed layout of run R12">
+<img src="runs/routed.png" width="480" alt="Routed layout of run R13b">
 
-The block is routed to GDS but **not signed off**. The last sign-off run,
-R12b (`RECORD=1 make signoff` in a clean clone of commit `19567f7`, whose
-build folder held the stages of run R12's third attempt, so that no layout
-stage ran again), gives SIGNOFF OPEN: 27 of its checks pass, slack and
-clocks among them, and electrical (slew and capacitance) and antenna are
-open, each miss with its figure and cause in `signoff/pending`. R12 ran
-the flow from the slow-corner round on, with the touch-up between the
-routed rounds (R12 record). R12b printed no closing line: its nine base steps (layout, views, picture, sign-off, floorplan, clock, SRAM-pin, scan and reset checks) passed in 37 min, and it was stopped in the zone-width ECO's antenna round, about 65 min into the ECO stage, to land. The RTL is
+The block is routed to GDS but **not signed off**. The closing run, R13c
+(`RECORD=1 make signoff` in a clean clone of commit `79e9165`, whose build
+folder held the stages and views of run R13b, so that no layout stage ran
+again), gives SIGNOFF OPEN: 27 of its checks pass, slack, clocks, antenna,
+DRC and LVS among them, and electrical is open on slew and capacitance,
+each miss with its figure and cause in `signoff/pending`. R13b ran the flow
+from the electrical stage on at commit `6b301bf` (R13 record): that stage,
+after the fast-corner round, routes SRAM read outputs again on their own
+and buffers long data nets, each without its antenna diodes, and the
+antenna stage's second round routes the nets left again bare. Against R12b
+this took slew misses from 283 pins to 99, capacitance misses from 83 to
+19 and antenna nets from 10 to 0; setup is met by 1 ps. R13c printed
+`make signoff: 9 passed, 4 failed in 48 min`: the nine base steps (layout,
+views, picture, sign-off, floorplan, clock, SRAM-pin, scan and reset
+checks) passed, and the four zone-width ECO steps failed. The RTL is
 frozen at commit `d55b527` with a die of 3833.64 x 2556.80 um (7,351,388 um2
 over the L). The zone-width revision exists as patches, a bench and an ECO
-stage whose patch passes equivalence; its route has not converged (E04,
-E06), and in R09 and R11 its whole-block global route stopped with congestion. On R12's database (R12b) that route had no overflow and its router reached 0 violations in 17 passes, but the route added 1,653 antenna diodes against the limit of 300 cells added or moved, and the new logic still misses setup (-4.18 ns after resizing, placement estimates).
+stage whose patch passes equivalence; no routed ECO database exists. Its
+whole-block global route stopped with congestion in R09, R11 and R13b
+(GRT-0116, overflow 120 in R13c as in R13b); on R12's database (R12b) it routed, but added 1,653 antenna
+diodes against the limit of 300 cells added or moved, and the new logic
+misses setup (-4.18 ns after resizing, placement estimates).
 
 ## Targets and results
 
-The figures come from sign-off run R12b (records in `runs/`), at the slow
+The figures come from sign-off run R13c (records in `runs/`), at the slow
 corner (ss, 1.60 V, 100 C) for setup and at every corner for hold, with
 extracted parasitics (maximum RC at ss, minimum at ff, nominal at tt) and 5%
 OCV, unless stated otherwise.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Core clock 80 MHz at ss with OCV, 375 ps setup uncertainty | met: func WNS +0.063 ns, TNS 0, worst `u_acq_fifo.rd_gray[3]` to `u_ingest.transmit[3]`; shift WNS +2.06 ns | R12b |
-| Hold met at every corner, 50 ps uncertainty | met in both modes: +0.026 ns at ff, +0.042 ns at tt, +0.214 ns at ss; removal met at every corner | R12b |
-| AXI4-Lite clock 40 MHz, divided, synchronous | `cfg_clk` from the divider's gate, forwarded on `s_axil_aclk`; its registers 4.664 to 4.752 ns at ss | R12b |
-| Acquisition clock 40 MHz, asynchronous | Gray-pointer FIFO; crossings pass | R12b |
-| Port delays 8.75 ns (acq), 6.8 ns (image), 11.25 ns (AXI4-Lite) | in the SDC of both modes; every switching port buffered; port skew met: worst 0.436 ns over the clocks (sign-off's figure), `core_clk` port registers within 0.419 ns of the mean of all `core_clk` registers (4.810 ns) at ss, at most 0.5; late image FIFO outputs moved onto taps higher in their branch by the touch-up stage | R12b |
-| Modes func and shift at 25 MHz | both timed at three corners | R12b |
-| Full scan, clock gating | 8,121 scan flops in eight chains of one domain each; 62 test-enabled clock gates; scan shift simulation passes on the routed netlist | R12b |
-| Clock trees (specification, section 2.3) | own recursive-bisection trees, clock gates at the centre of their registers, port-register taps on the routed database; clock-pin slew 149 ps at tt (at most 150), met; core_clk 4.341 to 5.847 ns at ss (skew 1.506 ns), acq_clk 2.715 to 3.310 ns | R12b |
+| Core clock 80 MHz at ss with OCV, 375 ps setup uncertainty | met: func WNS +0.001 ns, TNS 0, worst `u_acq_fifo.rd_gray[3]` to `u_ingest.transmit[3]`; shift WNS +2.00 ns | R13c |
+| Hold met at every corner, 50 ps uncertainty | met in both modes: +0.022 ns at ff, +0.033 ns at tt, +0.196 ns at ss; removal met at every corner | R13c |
+| AXI4-Lite clock 40 MHz, divided, synchronous | `cfg_clk` from the divider's gate, forwarded on `s_axil_aclk`; its registers' mean 4.702 ns at ss, port registers within 0.044 ns of it | R13c |
+| Acquisition clock 40 MHz, asynchronous | Gray-pointer FIFO; crossings pass | R13c |
+| Port delays 8.75 ns (acq), 6.8 ns (image), 11.25 ns (AXI4-Lite) | in the SDC of both modes; every switching port buffered; port skew met: worst 0.437 ns over the clocks (sign-off's figure, `acq_clk`, at most 0.75), `core_clk` port registers within 0.414 ns of the mean of all `core_clk` registers (4.817 ns) at ss, at most 0.5; late image FIFO outputs moved onto taps higher in their branch by the touch-up stage | R13c |
+| Modes func and shift at 25 MHz | both timed at three corners | R13c |
+| Full scan, clock gating | 8,121 scan flops in eight chains of one domain each; 62 test-enabled clock gates; scan shift simulation passes on the routed netlist | R13c |
+| Clock trees (specification, section 2.3) | own recursive-bisection trees, clock gates at the centre of their registers, port-register taps on the routed database; clock-pin slew 149.3 ps at tt (at most 150), met; core_clk mean 4.817 ns at ss, clock skew 1.588 ns (sign-off's figures), acq_clk mean 2.814 ns | R13c |
 | L outline, bounding box 3:2, notch lower right, 45% start | die 3833.64 x 2556.80 um, 7,351,388 um2 over the L; 44.94% at floorplan | P06 |
-| Pins: acquisition on notch edges, image left, AXI4-Lite and clocks top | floorplan check passes | R12b |
-| Signals on met1 to met4, grid on met4 and met5 | routing check passes, 0 router violations, 3,883 mm of signal wire | R12b |
-| Slew, capacitance, antennas | **missed**: 283 pins over 0.75 ns at ss (worst 1.154 ns, on antenna diodes of long nets), none at tt and ff; 83 capacitance misses at ss (worst 217.1 fF on `sign_bank_3` `dout1[18]`, against 27.56 fF; SRAM read outputs routed around a crowded band); 10 nets over the antenna ratio | R12b |
-| Static IR drop within 3% per rail, 6 mW per SRAM | 1.84% worst rail (33.2 mV); every supply pin connected | R12b |
-| DRC and LVS | kit's KLayout deck: 0 markers; LVS with Magic: clean (SRAMs as the kit's black boxes) | R12b |
-| Power, sustained workload | 138.8 mW at tt | R12b |
-| Amplitude pass 4 cycles per pixel per transmit (at most 6144) | 6144 cycles | R12b |
-| Coherence pass 4 cycles per pixel without refetches (at most 98,304 lane-cycles) | (7069 - 925) x 16 = 98,304 | R12b |
-| Every output beat on the base RTL's cycle | RTL and both netlists match the trace in the gate simulations | R12b |
-| Bench, coverage, mutants | 12 of 12 runs; coverage and mutant bars pass; survivors listed in B01 and R01 | R12b |
-| About 36,000 cells | 37,636 synthesized, 35,528 logic cells after layout, 61,064 placed cells in all; 588,329 um2 of cells placed | R12b |
+| Pins: acquisition on notch edges, image left, AXI4-Lite and clocks top | floorplan check passes | R13c |
+| Signals on met1 to met4, grid on met4 and met5 | routing check passes, 0 router violations, 3,861 mm of wire | R13c |
+| Slew, capacitance, antennas | antennas met (0 nets); slew and capacitance **missed**: 99 pins over 0.75 ns at ss (worst 1.182 ns; 79 on five clock-tree nets), none at tt and ff; 19 capacitance misses at every corner (worst 138.9 fF on `sign_bank_3` `dout1[15]` at ss, against 27.56 fF; SRAM read outputs routed around the crowded rows above the macros) | R13c |
+| Static IR drop within 3% per rail, 6 mW per SRAM | 1.84% worst rail (33.1 mV); every supply pin connected | R13c |
+| DRC and LVS | kit's KLayout deck: 0 markers; LVS with Magic: clean (SRAMs as the kit's black boxes) | R13c |
+| Power, sustained workload | 138.6 mW at tt | R13c |
+| Amplitude pass 4 cycles per pixel per transmit (at most 6144) | 6144 cycles | R13c |
+| Coherence pass 4 cycles per pixel without refetches (at most 98,304 lane-cycles) | (7069 - 925) x 16 = 98,304 | R13c |
+| Every output beat on the base RTL's cycle | RTL and both netlists match the trace in the gate simulations | R13c |
+| Bench, coverage, mutants | 12 of 12 runs; coverage and mutant bars pass; survivors listed in B01 and R01 | R13c |
+| About 36,000 cells | 37,636 synthesized, 35,528 logic cells after layout, 60,146 placed cells in all; 586,205 um2 of cells placed | R13c |
 
 ## Building
 
@@ -85,8 +95,9 @@ Makefile), because the placer and the repairs give other results at another
 count. Run R01 was synthesized with 4 and laid out with 8, so it does not
 repeat exactly from a clean checkout. `make ci` runs the sign-off checks
 beside the flow to the placed database; `.ci/run` in a clean clone of commit
-`19567f7` with an empty HOME printed `CI: 6 passed, 0 failed` in 29.7 min at
-low priority beside the zone-width ECO's route of R12b (28.1 min at
+`6b301bf` with an empty HOME printed `CI: 6 passed, 0 failed` in 26.0 min at
+low priority beside R13b's sign-off step (29.7 min at `19567f7` beside
+R12b's ECO route, 28.1 min at
 `1afb070` beside R12's fast-corner round, 29.9 min at `ec435ba`, about 23 min alone at
 `38eeced`, 33 min at R01). The zone-width revision and the
 reports have commands of their own.
@@ -105,15 +116,17 @@ Closed: the specification, interface and integration documents, the
 reference model, the RTL at 16 lanes (frozen at `d55b527`), the
 self-checking bench (12 runs), the coverage and mutant bars, the
 constraints of both modes, and a flow from synthesis to GDS with the
-hand-off views. In sign-off run R12b, lock, design, bench, coverage,
-mutants, gate simulation, size, equivalence, RTL, structure, crossings,
-placement, macros, grid, routing, power, IR, DRC, LVS, corners,
-parasitics, slack, clocks, SDC, constraints, exceptions and goals pass.
-On R12's routed netlist the eight scan chains shift every bit, the
-four-state reset simulation leaves no control output unknown, and the
-floorplan check passes.
+hand-off views. In sign-off run R13c, design, bench, coverage, mutants,
+gate simulation, size, equivalence, RTL, structure, crossings, placement,
+macros, grid, routing, antenna, power, IR, DRC, LVS, corners, parasitics,
+slack, clocks, SDC, constraints, exceptions and goals pass. Lock is not
+applicable there, since the run's clone has no locked copy beside it to
+compare with; `signoff run --only lock` in the working checkout at
+`79e9165` passes (2 of 2 items). On R13b's routed netlist the eight scan chains shift every
+bit, the four-state reset simulation leaves no control output unknown,
+and the floorplan check passes.
 
-Since R01 (records C02 to C05, R02 to R12, E01 to E06):
+Since R01 (records C02 to C05, R02 to R13, E01 to E06):
 
 - The clock trees are built by the flow's own script: recursive bisection
   of the sinks, buffered levels chosen by net load, each clock gate fed as
@@ -154,15 +167,28 @@ Since R01 (records C02 to C05, R02 to R12, E01 to E06):
 
 Open, each sign-off miss with its figure in `signoff/pending`:
 
-- R12's misses (R12 record, section 4): 283 slew misses at ss on antenna
-  diodes of long nets and their loads (tt and ff met), 83 capacitance
-  misses on SRAM read outputs, and 10 antenna nets. The diodes of each
-  whole-block route come after the repairs that judged the nets' slews,
-  and a slew repair that reads the new wires is not written. The SRAM read
-  outputs have their capture registers beside the pins, yet their routes
-  leave the crowded band above the sign banks' top edge and come back
-  (R11's `sign_bank_3.dout1[17]` ran 350 um east and back, with 24 diodes).
-  The clock-pin slew at tt passes by 1 ps (149 ps).
+- R13c's misses (R13 record, sections 3 and 5): 99 slew misses at ss (tt
+  and ff met), 79 of them on five clock-tree nets whose `clkbuf_16`
+  drivers carry 2 mm or more of wire (0.78 to 0.95 ns), the rest on
+  detoured or weakly driven data nets; 19 capacitance misses on SRAM read
+  outputs at every corner. Routed again on their own, those outputs keep
+  their detours of 270 to 760 um around the rows above the macros' top
+  edges, where their capture registers stand 15 to 25 um from the pins:
+  the fix is room above that edge, or the registers off the pin row, at
+  the floorplan. The clock nets need the tree stage (a trunk that ends
+  within the slew limit). Setup is met by 1 ps and the clock-pin slew at
+  tt by 0.7 ps; three SRAM pin groups exceed the 0.15 ns pin target of
+  the own SRAM pin report at ss (`tx_bank_0` `addr1` 0.597 ns,
+  `tx_bank_1` `addr1` 0.213 ns and `wmask0` 0.694 ns, estimates on the
+  typical view), as since R05.
+- R13 (R13 record) added the electrical stage after the fast-corner round
+  and a second antenna round that routes the nets left again bare, each
+  in sessions of their own: slew misses 283 to 99, capacitance 83 to 19,
+  antenna nets 10 to 0 against R12b, with setup +0.063 to +0.001 ns and
+  hold at ff +0.026 to +0.022 ns. The antenna repair crashed on a diode
+  name left free by a removal, and the detailed router on diodes renamed
+  within its session; the diodes are numbered again after each removal,
+  and the second round runs in a session of its own.
 - R12 (R12 record) put the touch-up stage between the slow- and
   fast-corner rounds, so that the fast round's hold repair and
   whole-block route follow its edits. It balances port registers about
@@ -191,9 +217,10 @@ Open, each sign-off miss with its figure in `signoff/pending`:
   overflow and routed from 62,936 to 0 router violations in 17 passes;
   its global route's antenna repair put in 1,653 diodes, which count
   against the 300-cell limit, and 109 antenna nets were left after the
-  router. The run was stopped in the ECO's antenna round, so no ECO
-  database, views, sign-off or scan simulation exist (R12 record,
-  section 5).
+  router. The run was stopped in the ECO's antenna round (R12 record,
+  section 5). On R13b's database the whole-block global route stopped with
+  congestion again (GRT-0116, overflow 120, 4.5 minutes into the stage),
+  so no ECO database, views, sign-off or scan simulation exist.
 - The zone-width ECO's incremental route never converged (E04; in E06, on
   R09's database with 30 passes allowed, it went from 23,611 to 2,063
   violations in ten passes and was stopped). The stage
@@ -204,8 +231,8 @@ Open, each sign-off miss with its figure in `signoff/pending`:
   that the 300-cell limit leaves no room to mend (E04, section 4). The
   ECO's GDS, views, sign-off and release are not made.
 - SRAM timing at the slow and fast corners rests on the kit's typical view
-  with a 10% derate, so every SRAM figure is an estimate; four SRAM pin
-  groups exceed the 0.15 ns pin limit on that view (R09).
+  with a 10% derate, so every SRAM figure is an estimate; three SRAM pin
+  groups exceed the 0.15 ns pin target on that view (R13b).
 - The bench takes 33 to 43 s under the sign-off command depending on load,
   against its 40 s budget; it took 50 s in a CI run beside a layout run.
 
