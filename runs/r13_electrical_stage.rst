@@ -102,7 +102,11 @@ and capacitance counts as sign-off (283 and 83 at ss, 78 at ff), setup
    =====  ==========================================  =======  =======  =====  =====  =======
 
 Slew and capacitance are pins at ss; antenna is the nets that the stage's
-own check leaves. In T13a the electrical stage listed 360 pins: 93 SRAM
+own check leaves. T13a took four attempts: the first electrical stage
+stopped in its incremental global route with GRT-0232 (congestion too high,
+after 8 minutes), and the route is since let end congested; the first
+antenna stage crashed on a diode name (signal 11) and the second stopped
+with DRT-0297 (section 2); the fourth passed. In T13a the electrical stage listed 360 pins: 93 SRAM
 output nets to route again, 25 data nets to buffer and 5 clock nets. It took
 945 diodes out, added 18 buffers, resized 2 cells, and its router left no
 violation. Its first antenna round went from 177 nets to 12; the second
