@@ -234,7 +234,8 @@ the four-state reset simulation pass.
   database.
 - ``.ci/run`` in a clean clone of ``6b301bf`` with an empty HOME printed
   ``CI: 6 passed, 0 failed`` in 26.0 minutes, at low priority beside R13b's
-  sign-off step.
+  sign-off step; in a clean clone of ``7920540`` (records only after
+  ``79e9165``) it printed the same in 22.2 minutes, alone.
 - Open in ``signoff/pending``: slew (99 pins at ss, 79 on five clock-tree
   nets) and capacitance (19 SRAM read outputs at every corner). The clock
   nets need a tree whose upper nets end within the slew limit on extracted
