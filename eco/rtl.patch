@@ -9,59 +9,55 @@
    input  logic                           coherence_start,
    input  logic [5:0]                     first_row,
    input  logic [5:0]                     last_row,
-+  input  logic [5:0]                     frame_width,
++  input  logic [4:0]                     last_column,
    input  logic                           row_ready,
    input  logic [31:0][7:0]               row,
    output logic                           row_advance,
-@@ -202,16 +203,39 @@
+@@ -174,20 +175,35 @@
+   // ==========================================================================
+ 
+   logic [LANES-1:0][3:0][8:0] delay_sum;
++  logic [LANES-1:0][3:0][6:0] pair_delay;
+ 
+   always_comb begin
+     for (int l = 0; l < LANES; l++) begin
+       for (int b = 0; b < 4; b++) begin
+-        delay_sum[l][b] = {1'b0, transmit_term[l][b]} + {1'b0, receive_term[l]} + 9'd1;
++        delay_sum[l][b]  = {1'b0, transmit_term[l][b]} + {1'b0, receive_term[l]} + 9'd1;
++        pair_delay[l][b] = delay_sum[l][b][8] ? 7'd127 : delay_sum[l][b][7:1];
+       end
+     end
    end
  
-   // ==========================================================================
-+  // Zone width mask
-+  // ==========================================================================
-+
-+  // The next-step registers trail the terms by one step, so they hold the
-+  // previous group's step 63 while the terms are at step 0.
-+  logic [GROUP_BITS-1:0] next_group;
-+  logic                  narrow;
-+  logic [LANES-1:0]      lane_open;
-+
-+  assign next_group = (GROUPS == 1) ? '0 : term_group - GROUP_BITS'(term_step == 6'd0);
-+  assign narrow     = ~frame_width[5] & (frame_width[4:0] != 5'd0);
++  // A lane past the last column is loaded with lane 0's word, so it adds no
++  // window and no refetch. The mask is decoded from the terms' own group, a
++  // step ahead of the occupancy vectors, which keeps it off the refetch
++  // decision's paths. Lane 0 stays open, so a group with every column masked
++  // still takes one fetch a step, and the output stage drops its pixels.
++  logic [LANES-1:0] lane_open;
 +
 +  always_comb begin
 +    for (int l = 0; l < LANES; l++) begin
-+      lane_open[l] = ~narrow | (5'(LANES * int'(next_group) + l) < frame_width[4:0]);
++      lane_open[l] = (l == 0) || (5'(LANES * int'(term_group) + l) <= last_column);
 +    end
 +  end
 +
-+  // ==========================================================================
-   // Occupancy vectors and first windows
-   // ==========================================================================
- 
--  // Bit k of a bank's vector is set when a lane's pair delay lies in word k.
-+  // Bit k of a bank's vector is set when an open lane's pair delay lies in
-+  // word k. A masked lane then starts every step with nothing pending, which
-+  // keeps the mask out of the refetch loop.
-   always_comb begin
-     next_occupancy    = '0;
-     next_first_window = '0;
-     for (int b = 0; b < 4; b++) begin
+   always_ff @(posedge term_clk) begin
+     if (advance) begin
        for (int l = 0; l < LANES; l++) begin
--        next_occupancy[b][next_delay[l][b][6:4]] = 1'b1;
-+        if (lane_open[l]) begin
-+          next_occupancy[b][next_delay[l][b][6:4]] = 1'b1;
-+        end
+         for (int b = 0; b < 4; b++) begin
+-          next_delay[l][b] <= delay_sum[l][b][8] ? 7'd127 : delay_sum[l][b][7:1];
++          next_delay[l][b] <= lane_open[l] ? pair_delay[l][b] : {pair_delay[0][b][6:4], pair_delay[l][b][3:0]};
+         end
        end
-       for (int k = 7; k >= 0; k--) begin
-         if (next_occupancy[b][k]) begin
+     end
 --- a/rtl/nakusp_delay_unit.sv
 +++ b/rtl/nakusp_delay_unit.sv
 @@ -18,6 +18,7 @@
    input  logic                           coherence_start,
    input  logic                           coherence_mode,
    input  logic                           pass_abort,
-+  input  logic [5:0]                     frame_width,
++  input  logic [4:0]                     last_column,
  
    // Amplitude pass
    output logic                           delay_valid,
@@ -69,7 +65,7 @@
      .coherence_start   (coherence_start),
      .first_row         (first_row),
      .last_row          (last_row),
-+    .frame_width       (frame_width),
++    .last_column       (last_column),
      .row_ready         (row_ready),
      .row               (row),
      .row_advance       (coherence_row_advance),
@@ -87,20 +83,22 @@
    output logic        pass_abort,
    output logic [5:0]  first_row,
    output logic [5:0]  last_row,
-+  output logic [5:0]  frame_width,
++  output logic [4:0]  last_column,
  
    // Status
    output logic        busy,
-@@ -110,7 +112,7 @@
+@@ -110,7 +112,9 @@
    // ==========================================================================
  
    // F = min(first, 47) and N = min(max(count, 1), 48 - F), kept as the first
 -  // and last rows.
-+  // and last rows. The width is kept as written and decoded where it is used.
++  // and last rows. The width is kept as the last column sent. A width of 0
++  // wraps to column 31 in the subtraction, the column that widths of 32 and
++  // more give.
    logic       zone_clk;
    logic [5:0] clamped_first;
    logic [6:0] zone_end;
-@@ -126,8 +128,9 @@
+@@ -126,8 +130,9 @@
    );
  
    always_ff @(posedge zone_clk) begin
@@ -108,7 +106,7 @@
 -    last_row  <= (zone_end > 7'd47) ? 6'd47 : zone_end[5:0];
 +    first_row   <= clamped_first;
 +    last_row    <= (zone_end > 7'd47) ? 6'd47 : zone_end[5:0];
-+    frame_width <= zone_width;
++    last_column <= zone_width[5] ? 5'd31 : zone_width[4:0] - 5'd1;
    end
  
    // ==========================================================================
@@ -147,7 +145,7 @@
    input  logic                           coherence_start,
    input  logic [5:0]                     first_row,
    input  logic [5:0]                     last_row,
-+  input  logic [5:0]                     frame_width,
++  input  logic [4:0]                     last_column,
  
    // Lane counts of a finished group
    input  logic                           group_done,
@@ -159,7 +157,7 @@
    output logic [33:0]                    pixel,
    output logic                           image_written
  );
-@@ -261,12 +263,24 @@
+@@ -261,12 +263,30 @@
    // Raster position and FIFO write
    // ==========================================================================
  
@@ -168,26 +166,31 @@
    logic       first_pixel;
    logic [4:0] write_column;
    logic [5:0] write_row;
--
++  logic       pixel_done;
++  logic       column_masked;
+ 
 -  assign pixel_write = valid_stage[8] & q_stage[8];
 -  assign pixel       = {first_pixel, write_column == 5'd31, result_q, result_i};
-+  logic       pixel_done;
-+  logic       narrow;
-+  logic       column_masked;
-+  logic [4:0] last_column;
-+
 +  assign pixel_done    = valid_stage[8] & q_stage[8];
-+  assign narrow        = ~frame_width[5] & (frame_width[4:0] != 5'd0);
-+  assign column_masked = narrow & (write_column >= frame_width[4:0]);
-+  assign last_column   = narrow ? frame_width[4:0] - 5'd1 : 5'd31;
++  assign column_masked = write_column > last_column;
 +
 +  assign pixel_write = pixel_done & ~column_masked;
-+  assign pixel_skip  = pixel_done & column_masked;
 +  assign pixel       = {first_pixel, write_column == last_column, result_q, result_i};
++
++  // The skip is registered from the Q lookup one stage early, which gives the
++  // credit adder a whole cycle for the wire to the FIFO. No pixel is done in
++  // that cycle, so the column does not move under it.
++  always_ff @(posedge core_clk or negedge core_rst_n) begin
++    if (!core_rst_n) begin
++      pixel_skip <= 1'b0;
++    end else begin
++      pixel_skip <= valid_stage[7] & q_stage[7] & column_masked;
++    end
++  end
  
    always_ff @(posedge core_clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
-@@ -280,7 +294,7 @@
+@@ -280,7 +300,7 @@
          write_column  <= '0;
          write_row     <= first_row;
          image_written <= 1'b0;
@@ -245,7 +248,7 @@
    logic        pass_abort;
    logic [5:0]  first_row;
    logic [5:0]  last_row;
-+  logic [5:0]  frame_width;
++  logic [4:0]  last_column;
    logic        status_busy;
    logic [31:0] frames;
    logic [31:0] aborts;
@@ -261,7 +264,7 @@
      .pass_abort        (pass_abort),
      .first_row         (first_row),
      .last_row          (last_row),
-+    .frame_width       (frame_width),
++    .last_column       (last_column),
      .busy              (status_busy),
      .frames            (frames),
      .aborts            (aborts),
@@ -277,7 +280,7 @@
      .coherence_start   (coherence_start),
      .coherence_mode    (coherence_mode),
      .pass_abort        (pass_abort),
-+    .frame_width       (frame_width),
++    .last_column       (last_column),
      .delay_valid       (delay_valid),
      .delay_step        (delay_step),
      .delay_column      (delay_column),
@@ -293,7 +296,7 @@
      .coherence_start    (coherence_start),
      .first_row          (first_row),
      .last_row           (last_row),
-+    .frame_width        (frame_width),
++    .last_column        (last_column),
      .group_done         (group_done),
      .count_i            (count_i),
      .count_q            (count_q),
