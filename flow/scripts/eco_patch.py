@@ -330,15 +330,15 @@ def polarity(name, inverted):
 def build(netlist, functions, patch):
     sim = Simulation(netlist, functions)
 
-    # Shadow width and zone-width register
-    width = [f"frame_width[{i}]" for i in range(6)]
+    # Zone-width register and the frame's last column
+    last_column = [f"last_column[{i}]" for i in range(5)]
     zone_width = [f"u_frame_control.zone_width[{i}]" for i in range(6)]
     for i in range(6):
-        patch.input(f"width_{i}", width[i])
         patch.input(f"zone_width_{i}", zone_width[i])
-    patch.logic.append("  wire [5:0] width = {" + ", ".join(f"width_{i}" for i in reversed(range(6))) + "};")
+    for i in range(5):
+        patch.input(f"last_column_{i}", last_column[i])
     patch.logic.append("  wire [5:0] zone_width = {" + ", ".join(f"zone_width_{i}" for i in reversed(range(6))) + "};")
-    patch.logic.append("  wire narrow = ~width[5] & (width[4:0] != 5'd0);")
+    patch.logic.append("  wire [4:0] last_column = {" + ", ".join(f"last_column_{i}" for i in reversed(range(5))) + "};")
 
     # Register traffic biased toward the ZONE word, so that its write enable
     # and read select are seen often
@@ -377,8 +377,12 @@ def build(netlist, functions, patch):
                             "u_reg_block.zone_first[0]"))
         patch.output(f"zone_width_next_{i}",
                      f"{polarity('zone_hold', hold_inverted)} ? zone_width[{i}] : write_data_{i}", [])
-        patch.flops.append((f"u_frame_control.frame_width[{i}]$_DFF_P_", "sky130_fd_sc_hd__sdfxtp_1",
-                            {"D": zone_width[i], "Q": width[i]}, "u_frame_control.first_row[0]"))
+    patch.logic.append("  wire [4:0] last_column_decrement = zone_width[4:0] - 5'd1;")
+    for i in range(5):
+        patch.flops.append((f"u_frame_control.last_column[{i}]$_DFF_P_", "sky130_fd_sc_hd__sdfxtp_1",
+                            {"D": f"port:last_column_next_{i}", "Q": last_column[i]},
+                            "u_frame_control.first_row[0]"))
+        patch.output(f"last_column_next_{i}", f"zone_width[5] | last_column_decrement[{i}]", [])
 
     # Read data of ZONE bits 21:16
     ar = [biased.q(f"u_reg_block.ar_word[{k}]") for k in range(10)]
@@ -418,68 +422,30 @@ def build(netlist, functions, patch):
         patch.output(f"read_data_next_{i}", f"read_data_{i} | ({zone_read_expression} & zone_width[{i}])",
                      [(inst, "D")])
 
-    # Lane mask of the coherence step
+    # Lane mask at the next-step registers
     # With two groups the group register is the last-group flag, under that name
     patch.input("term_group", netlist.pin_net(netlist.register("u_delay_unit.u_coherence_terms.last_group"), "Q"))
-    for k in range(6):
-        patch.input(f"term_step_{k}", netlist.pin_net(
-            netlist.register(f"u_delay_unit.u_coherence_terms.term_step[{k}]"), "Q"))
-    patch.logic.append("  wire [5:0] term_step = {" + ", ".join(f"term_step_{k}" for k in reversed(range(6))) + "};")
-    patch.logic.append("  wire next_group = term_group ^ (term_step == 6'd0);")
-    patch.logic.append(f"  wire [{LANES - 1}:0] lane_open;")
-    for lane in range(LANES):
-        patch.logic.append(f"  assign lane_open[{lane}] = ~narrow | ({{next_group, 4'd{lane}}} < width[4:0]);")
+    patch.logic.append(f"  wire [{LANES - 1}:1] lane_open;")
+    for lane in range(1, LANES):
+        patch.logic.append(f"  assign lane_open[{lane}] = {{term_group, 4'd{lane}}} <= last_column;")
 
-    occupancy_loads = lambda inst, pin: not netlist.sequential(inst) and bool(forward_registers(netlist, inst)) and all(
-        r.startswith("u_coherence_unit.u_refetch_decision.") and
-        r.split(".")[-1].split("[")[0] in ("occupancy", "window", "above", "active")
-        for r in forward_registers(netlist, inst))
-    delay = {}
-    for lane in range(LANES):
+    # A masked lane loads lane 0's word. The multiplexers are placed as cells,
+    # one per word bit, since the mapper would build each from two gates.
+    def next_delay(lane, bank, bit):
+        return netlist.register(f"u_delay_unit.u_coherence_terms.next_delay[{(lane * BANKS + bank) * DELAY_BITS + bit}]")
+
+    for bank in range(BANKS):
+        for bit in WORD_BITS:
+            patch.input(f"donor_{bank}_{bit}", netlist.pin_net(next_delay(0, bank, bit), "D"))
+    for lane in range(1, LANES):
         for bank in range(BANKS):
             for bit in WORD_BITS:
-                index = (lane * BANKS + bank) * DELAY_BITS + bit
-                inst = netlist.register(f"u_delay_unit.u_coherence_terms.next_delay[{index}]")
-                net = netlist.pin_net(inst, "Q")
-                delay[lane, bank, bit] = net
-                port = f"delay_{lane}_{bank}_{bit}"
-                patch.input(port, net)
-    # The lane multiplexers are placed as cells, one per word bit, because the
-    # mapper would build each from two smaller gates.
-    for (lane, bank, bit), net in delay.items():
-        moved, _ = split_loads(netlist, net, occupancy_loads)
-        if not moved or any(parity for *_, parity in moved):
-            raise SystemExit(f"eco_patch: occupancy loads of {net} not found or inverted")
-        port = f"masked_{lane}_{bank}_{bit}"
-        patch.outputs[port] = [(inst, pin) for inst, pin, _ in moved]
-        if lane == 0:
-            patch.logic.append(f"  sky130_fd_sc_hd__and2_1 donor_{bank}_{bit} (.A(lane_open[0]), "
-                               f".B(delay_0_{bank}_{bit}), .X({port}));")
-        else:
-            patch.logic.append(f"  sky130_fd_sc_hd__mux2_1 lane_{lane}_{bank}_{bit} (.A0(masked_0_{bank}_{bit}), "
-                               f".A1(delay_{lane}_{bank}_{bit}), .S(lane_open[{lane}]), .X({port}));")
-
-    # With every lane masked the donor sits in word 0, which gives the empty
-    # step's window and the mask above it. The occupancy bit of word 0 and the
-    # active flag are cleared at the registers, because the base logic shares
-    # the word bits with the window and takes active as always set.
-    step_valid = sim.q("u_coherence_unit.u_refetch_decision.step_valid")
-    credit_ok = sim.q("u_image_fifo.credit[4]") | sim.q("u_image_fifo.credit[5]")
-    fetch = step_valid & (sim.q("u_coherence_unit.u_refetch_decision.group_open") | credit_ok)
-    miss = 0
-    for k in range(32):
-        miss |= (sim.q(f"u_coherence_unit.u_refetch_decision.occupancy[{k}]")
-                 & sim.q(f"u_coherence_unit.u_refetch_decision.above[{k}]"))
-    advance = (~step_valid | (fetch & ~miss)) & sim.mask
-    advance_net, advance_inverted = root(netlist, matching_nets(sim, advance), True)[0]
-    patch.input("advance", advance_net)
-    patch.logic.append(f"  wire empty_step = {polarity('advance', advance_inverted)} & ~lane_open[0];")
-    for bank in range(BANKS):
-        for field in (f"active[{bank}]", f"occupancy[{bank * 8}]"):
-            inst = netlist.register(f"u_coherence_unit.u_refetch_decision.{field}")
-            port = re.sub(r"\W", "_", field).strip("_")
-            patch.input(f"{port}_next", netlist.pin_net(inst, "D"))
-            patch.output(f"{port}_masked", f"{port}_next & ~empty_step", [(inst, "D")])
+                inst = next_delay(lane, bank, bit)
+                patch.input(f"delay_{lane}_{bank}_{bit}", netlist.pin_net(inst, "D"))
+                port = f"masked_{lane}_{bank}_{bit}"
+                patch.outputs[port] = [(inst, "D")]
+                patch.logic.append(f"  sky130_fd_sc_hd__mux2_1 lane_{lane}_{bank}_{bit} (.A0(donor_{bank}_{bit}), "
+                                   f".A1(delay_{lane}_{bank}_{bit}), .S(lane_open[{lane}]), .X({port}));")
 
     # Image FIFO write, skip and row mark
     found = matching_nets(sim, sim.q("u_output_stage.valid_stage[8]") & sim.q("u_output_stage.q_stage[8]"))
@@ -489,11 +455,18 @@ def build(netlist, functions, patch):
     for k in range(5):
         patch.input(f"write_column_{k}", netlist.pin_net(netlist.register(f"u_output_stage.write_column[{k}]"), "Q"))
     patch.logic.append("  wire [4:0] write_column = {" + ", ".join(f"write_column_{k}" for k in reversed(range(5))) + "};")
-    patch.logic.append("  wire column_masked = narrow & (write_column >= width[4:0]);")
+    patch.logic.append("  wire column_masked = write_column > last_column;")
     fifo_loads = lambda inst, pin: all(r.startswith("u_image_fifo.") for r in forward_registers(netlist, inst))
     moved, _ = split_loads(netlist, write_net, fifo_loads, write_inverted)
     patch.moved_output("pixel_write", "done & ~column_masked", moved)
-    patch.logic.append("  wire skip = done & column_masked;")
+
+    # The skip is registered from the Q lookup one stage ahead
+    for name in ("valid_stage", "q_stage"):
+        patch.input(f"{name}_7", netlist.pin_net(netlist.register(f"u_output_stage.{name}[7]"), "Q"))
+    patch.flops.append(("u_output_stage.pixel_skip$_DFF_PN0_", "sky130_fd_sc_hd__sdfrtp_1",
+                        {"D": "port:skip_next", "Q": "pixel_skip"}, "u_output_stage.valid_stage[8]"))
+    patch.output("skip_next", "valid_stage_7 & q_stage_7 & column_masked", [])
+    patch.input("skip", "pixel_skip")
 
     mark_nets = {netlist.pin_net(netlist.register(f"u_image_fifo.g_entry[{e}].entry_value[32]"), "D")
                  for e in range(2 * LANES)}
@@ -504,18 +477,39 @@ def build(netlist, functions, patch):
     entry_loads = lambda inst, pin: pin == "D" and re.match(r"u_image_fifo\.g_entry\[\d+\]\.entry_value\[32\]",
                                                             inst.split("$")[0]) is not None
     moved, _ = split_loads(netlist, mark_net, entry_loads, mark_inverted)
-    patch.input("row_mark_old", mark_net)
-    patch.moved_output("row_mark", f"narrow ? write_column == width[4:0] - 5'd1 : "
-                                   f"{polarity('row_mark_old', mark_inverted)}", moved)
+    patch.moved_output("row_mark", "write_column == last_column", moved)
 
+    # The skip is added after the base adder, whose output carries
+    # m_img_tready's input delay. The adder bits lie in two groups about a
+    # millimetre apart in the routed base, so the incrementer is placed as
+    # cells. Each adder bit gets a buffer pulled to the base gate that drives
+    # it, and one strong gate takes the carry of bits 0 and 1 across.
     for k in range(6):
         inst = netlist.register(f"u_image_fifo.credit[{k}]")
         patch.input(f"credit_next_{k}", netlist.pin_net(inst, "D"))
-    patch.logic.append("  wire [5:0] credit_next = {" + ", ".join(f"credit_next_{k}" for k in reversed(range(6))) + "};")
-    patch.logic.append("  wire [5:0] credit_returned = credit_next + {5'd0, skip};")
-    for k in range(6):
-        inst = netlist.register(f"u_image_fifo.credit[{k}]")
-        patch.output(f"credit_returned_{k}", f"credit_returned[{k}]", [(inst, "D")])
+        patch.outputs[f"credit_returned_{k}"] = [(inst, "D")]
+    cells = [("buf_1", f"credit_buffer_{k}", {"A": f"credit_next_{k}", "X": f"credit_late_{k}"}) for k in range(6)]
+    cells += [
+        ("and2_1", "credit_and_1", {"A": "skip", "B": "credit_late_0", "X": "credit_carry_1"}),
+        ("and3_4", "credit_and_2", {"A": "skip", "B": "credit_late_0", "C": "credit_late_1", "X": "credit_carry_2"}),
+        ("and2_1", "credit_and_4", {"A": "credit_late_2", "B": "credit_late_3", "X": "credit_upper_4"}),
+        ("and3_1", "credit_and_5", {"A": "credit_late_2", "B": "credit_late_3", "C": "credit_late_4",
+                                    "X": "credit_upper_5"}),
+        ("xor2_1", "credit_sum_0", {"A": "skip", "B": "credit_late_0", "X": "credit_returned_0"}),
+        ("xor2_1", "credit_sum_1", {"A": "credit_carry_1", "B": "credit_late_1", "X": "credit_returned_1"}),
+        ("xor2_1", "credit_sum_2", {"A": "credit_carry_2", "B": "credit_late_2", "X": "credit_returned_2"}),
+        ("xor2_1", "credit_sum_3", {"A": "credit_late_2", "B": "credit_late_3", "X": "credit_carried_3"}),
+        ("xor2_1", "credit_sum_4", {"A": "credit_upper_4", "B": "credit_late_4", "X": "credit_carried_4"}),
+        ("xor2_1", "credit_sum_5", {"A": "credit_upper_5", "B": "credit_late_5", "X": "credit_carried_5"}),
+    ]
+    # Bits 3 to 5 with and without the carry, selected by it
+    cells += [("mux2_1", f"credit_select_{k}", {"A0": f"credit_late_{k}", "A1": f"credit_carried_{k}",
+                                                "S": "credit_carry_2", "X": f"credit_returned_{k}"}) for k in range(3, 6)]
+    for master, name, pins in cells:
+        if not pins["X"].startswith("credit_returned"):
+            patch.logic.append(f"  wire {pins['X']};")
+        patch.logic.append(f"  sky130_fd_sc_hd__{master} {name} (" +
+                           ", ".join(f".{pin}({net})" for pin, net in pins.items()) + ");")
     return overrides
 
 
