@@ -423,8 +423,8 @@ on the last of them in every row (column W - 1, or 31 at the full width), and
 first row.
 
 The amplitude pass covers all 32 columns and is unchanged. In the coherence
-pass a lane whose column is W or more starts every step with nothing
-pending, so it is never counted and never causes a refetch. The window rule
+pass a lane whose column is W or more adds nothing to any bank's window, so
+it never causes a refetch. The window rule
 of section 3.4 applies to the other lanes unchanged, and a step in which no
 lane of any bank is pending takes one fetch cycle. A zone of R rows still
 takes R x (32 / ``LANES``) x 64 fetch cycles plus the refetches of its
