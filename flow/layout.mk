@@ -278,7 +278,7 @@ export FINAL_INPUT ?= route_hold
 
 # After the fast-corner round, a last antenna round runs in a stage of its
 # own (route_antennas.tcl), and the final database comes from it.
-export FINAL_SOURCE = $(if $(filter route_hold,$(FINAL_INPUT)),route_antennas,$(FINAL_INPUT))
+export FINAL_SOURCE = $(if $(filter route_hold,$(FINAL_INPUT)),route_timing,$(FINAL_INPUT))
 export ANTENNA_INPUT ?= route_electrical
 
 # Slew and capacitance repair on the extracted fast round's database
@@ -287,8 +287,13 @@ export ANTENNA_INPUT ?= route_electrical
 # again with ELECTRICAL_CLOCK_NETS = 1. The antenna round reads its database.
 export ELECTRICAL_INPUT       ?= route_hold
 export ELECTRICAL_WIRE_LENGTH ?= 400
-export ELECTRICAL_CLOCK_NETS  ?= 0
-ELECTRICAL_SETTINGS = ELECTRICAL_INPUT ELECTRICAL_WIRE_LENGTH ELECTRICAL_CLOCK_NETS RCX_RULES_MAX ROUTE_REPAIR_DONT_USE \
+export ELECTRICAL_CLOCK_NETS  ?= 2
+export ELECTRICAL_CLOCK_FANOUT ?= 8
+export ELECTRICAL_GUIDE_PITCH ?= 6.9
+export ELECTRICAL_GUIDE_SPAN  ?= 60
+export ELECTRICAL_ROUNDS      ?= 2
+export REROUTE_RETRIES        ?= 2
+ELECTRICAL_SETTINGS = ELECTRICAL_INPUT ELECTRICAL_WIRE_LENGTH ELECTRICAL_CLOCK_NETS ELECTRICAL_CLOCK_FANOUT ELECTRICAL_GUIDE_PITCH ELECTRICAL_GUIDE_SPAN ELECTRICAL_ROUNDS REROUTE_RETRIES RCX_RULES_MAX ROUTE_REPAIR_DONT_USE \
                       SLEW_MARGIN TOUCHUP_CAP_MARGIN PLACE_PADDING TIE_CELL_PADDING ROUTE_REROUTE_ITERATIONS DIODE_CELL
 
 # The touch-up (route_touchup.tcl) runs between the slow-corner round and the
@@ -301,7 +306,18 @@ export HOLD_INPUT ?= route_touchup
 # Antenna rounds in that stage: the second routes the nets left again
 # without their diodes and repairs them once more.
 export ANTENNA_ROUNDS ?= 2
-ROUTE_ANTENNA_SETTINGS = ANTENNA_INPUT DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN ROUTE_ANTENNA_ITERATIONS ANTENNA_ROUNDS
+# In T14c the first round stopped at 4 router violations after 10 passes
+export ANTENNA_STAGE_ITERATIONS ?= 20
+ROUTE_ANTENNA_SETTINGS = ANTENNA_INPUT DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_STAGE_ITERATIONS ANTENNA_ROUNDS
+
+# Last setup repair at ss and hold repair at ff on the antenna stage's
+# database (route_timing.tcl), each on extracted parasitics of its corner
+export TIMING_INPUT        ?= route_antennas
+export TIMING_SETUP_MARGIN ?= 0.05
+export TIMING_HOLD_MARGIN  ?= 0.05
+TIMING_SETTINGS = TIMING_INPUT TIMING_SETUP_MARGIN TIMING_HOLD_MARGIN RCX_RULES_MAX RCX_RULES_MIN ROUTE_REPAIR_DONT_USE \
+                  MAX_BUFFER_PERCENT PLACE_PADDING TIE_CELL_PADDING ROUTE_REROUTE_ITERATIONS DIODE_CELL ANTENNA_ITERATIONS \
+                  ANTENNA_MARGIN ROUTE_ANTENNA_ITERATIONS ELECTRICAL_GUIDE_PITCH ELECTRICAL_GUIDE_SPAN REROUTE_RETRIES
 
 # Touch-up on extracted parasitics (route_touchup.tcl). Port registers of the
 # clocks named that arrive more than the window after the mean of every

@@ -18,6 +18,9 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] route_clean.tcl]
 source [file join [file dirname [info script]] diodes.tcl]
+source [file join [file dirname [info script]] guides.tcl]
+# The stage's own bound on the router passes of its rounds
+set ::env(ROUTE_ANTENNA_ITERATIONS) $::env(ANTENNA_STAGE_ITERATIONS)
 # Nets named in an antenna report
 proc antenna_report_nets {report} {
   if {![file exists $report]} {
@@ -57,6 +60,7 @@ proc reroute_bare {names drc_report iterations} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    mark_for_route $net
   }
   puts "Routed again bare: [llength $names] nets, $diodes diodes removed"
   # As in route_electrical.tcl, the guides may cross full cells (GRT-0232)
@@ -79,13 +83,15 @@ if {![info exists ::env(ANTENNA_SECOND_ROUND)]} {
   set kept ""
   set after_first [antenna_round $report $drc_report [stage_path route_antennas].before_antennas kept]
   if {$kept ne ""} {
+    # The second round still routes the nets left again bare (T14c: 167
+    # nets kept after 4 router violations at the bound)
     file rename -force $kept [stage_path route_antennas]
-    exit
+  } else {
+    if {![design_is_routed]} {
+      error "nets left unrouted"
+    }
+    save_stage route_antennas
   }
-  if {![design_is_routed]} {
-    error "nets left unrouted"
-  }
-  save_stage route_antennas
 
   # A second round for the nets left, in a session of its own: in R12 this
   # stage went from 157 antenna nets to 10, and its repair passed over nets

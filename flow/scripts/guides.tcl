@@ -1,0 +1,115 @@
+# ==============================================================================
+# guides.tcl
+# Detailed routes of chosen nets on a routed database
+# ==============================================================================
+
+# Each net given (dbNet objects) loses its wires and gets one guide, the
+# gcells that hold its pins, on every routing layer; the detailed router
+# then routes these nets alone. Returns the router violations left.
+proc route_on_own_guides {nets guides drc_report} {
+  set pitch [ord::microns_to_dbu $::env(ELECTRICAL_GUIDE_PITCH)]
+  set file [open $guides w]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set x0 ""
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      if {$x0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+      }
+    }
+    set x0 [expr {$x0 / $pitch * $pitch}]
+    set y0 [expr {$y0 / $pitch * $pitch}]
+    set x1 [expr {($x1 / $pitch + 1) * $pitch}]
+    set y1 [expr {($y1 / $pitch + 1) * $pitch}]
+    puts $file [$net getName]
+    puts $file "("
+    foreach layer {met1 met2 met3 met4} {
+      puts $file "$x0 $y0 $x1 $y1 $layer"
+    }
+    puts $file ")"
+  }
+  close $file
+  grt::clear_route_guides
+  read_guides $guides
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_REROUTE_ITERATIONS) -verbose 1
+  return [llength [drc_markers $drc_report]]
+}
+
+# The incremental global route takes only the nets whose connections
+# changed, so a net that only lost its wires kept no guide and was left
+# unrouted (170 of 171 nets in the second antenna round of trial T14e).
+# One of its pins is connected again, which marks it for the route.
+proc mark_for_route {net} {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Nets whose pins span at most span um, width and height together
+proc short_nets {nets span} {
+  set limit [ord::microns_to_dbu $span]
+  set found {}
+  foreach net $nets {
+    set x0 ""
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      if {$x0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+      }
+    }
+    if {$x0 ne "" && ($x1 - $x0) + ($y1 - $y0) <= $limit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# The nets named in the router's markers lose their wires and are routed
+# again, up to REROUTE_RETRIES times while markers are left. A bounded
+# round of route_timing.tcl in trial T14c stopped at one marker after 24
+# passes. Returns the router violations left.
+proc reroute_marked {drc_report iterations} {
+  set block [ord::get_db_block]
+  set left [llength [drc_markers $drc_report]]
+  for {set retry 1} {$left > 0 && $retry <= $::env(REROUTE_RETRIES)} {incr retry} {
+    set names {}
+    foreach marker [drc_markers $drc_report] {
+      lappend names {*}[lindex $marker 0]
+    }
+    global_route -start_incremental
+    set count 0
+    foreach name [lsort -unique $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr count
+      }
+      mark_for_route $net
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+    set left [llength [drc_markers $drc_report]]
+    puts "Retry $retry: $count nets at the markers routed again, $left router violations left"
+  }
+  return $left
+}
