@@ -55,12 +55,24 @@ proc reroute_bare {names drc_report iterations} {
     lappend nets $net
   }
   set diodes [remove_diodes $nets]
+  # A pin of a dont_touch cell (the SRAM pin buffers) cannot be connected
+  # again while the cell is held (ODB-0370)
+  set held {}
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    set first [lindex [$net getITerms] 0]
+    if {$first ne "" && [[$first getInst] isDoNotTouch]} {
+      set inst [$first getInst]
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
     mark_for_route $net
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 1
   }
   puts "Routed again bare: [llength $names] nets, $diodes diodes removed"
   # As in route_electrical.tcl, the guides may cross full cells (GRT-0232)

@@ -7,9 +7,9 @@
 # and routes the parent net again, which moves the arrivals below it: in
 # trial T14a the launch of u_acq_fifo.rd_gray[3] came 0.10 ns later (setup
 # -0.07 ns at ss) and two scan paths in the coherence unit missed hold at
-# ff by up to 0.05 ns. This stage repairs setup at ss and then, in a second
-# session, hold at ff, each on the extracted parasitics of one corner, and
-# routes again only the nets of the cells that changed. Each session loads
+# ff by up to 0.05 ns. This stage repairs setup and hold at ss and then, in
+# a second session, hold at ff, each on the extracted parasitics of one
+# corner, and routes again only the nets of the cells that changed. Each session loads
 # one corner, because with both loaded cfg_clk takes the slow latency up to
 # its divider at the fast corner too.
 set corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "slow"}]
@@ -53,11 +53,14 @@ proc next_session {} {
   }
 }
 
-# Nothing to repair
-set worst [expr {$corner eq "slow" ? [sta::worst_slack -max] : [sta::worst_slack -min]}]
-set margin [expr {$corner eq "slow" ? $::env(TIMING_SETUP_MARGIN) : $::env(TIMING_HOLD_MARGIN)}]
-if {$worst >= $margin} {
-  puts "Timing repair ($corner): worst slack [format %.3f $worst] ns, nothing to repair"
+# Nothing to repair. Hold is repaired at ss in the first session too: on
+# T14g's electrical stage it read -0.23 ns at ss against -0.14 ns at ff.
+set setup_slack [sta::worst_slack -max]
+set hold_slack  [sta::worst_slack -min]
+set fix_setup [expr {$corner eq "slow" && $setup_slack < $::env(TIMING_SETUP_MARGIN)}]
+set fix_hold  [expr {$hold_slack < $::env(TIMING_HOLD_MARGIN)}]
+if {!$fix_setup && !$fix_hold} {
+  puts "Timing repair ($corner): setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns, nothing to repair"
   if {$corner eq "slow"} {
     save_stage route_timing
   }
@@ -77,11 +80,12 @@ foreach name $pin_buffers {
 set_dont_use $::env(ROUTE_REPAIR_DONT_USE)
 global_route -start_incremental
 # No gate cloning, for the reason given in route_touchup.tcl (DRT-0222)
-if {$corner eq "slow"} {
-  repair_timing -setup -setup_margin $margin -skip_gate_cloning \
+if {$fix_setup} {
+  repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -skip_gate_cloning \
     -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
-} else {
-  repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+}
+if {$fix_hold} {
+  repair_timing -hold -hold_margin $::env(TIMING_HOLD_MARGIN) -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
 }
 foreach name $pin_buffers {
   [$block findInst $name] setDoNotTouch 1
@@ -177,12 +181,23 @@ foreach inst [$block getInsts] {
 puts "Timing repair ($corner): cells new, moved or resized: $cells_changed; nets routed again: [dict size $touched]"
 
 set short [short_nets [dict values $touched] $::env(ELECTRICAL_GUIDE_SPAN)]
+# A pin of a dont_touch cell cannot be connected again while it is held
+set held {}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  set first [lindex [$net getITerms] 0]
+  if {$first ne "" && [[$first getInst] isDoNotTouch]} {
+    set inst [$first getInst]
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
   mark_for_route $net
+}
+foreach inst $held {
+  $inst setDoNotTouch 1
 }
 # As in route_electrical.tcl, the guides may cross full cells (GRT-0232),
 # and the short nets (the SRAM read outputs among them) go last on guides
