@@ -279,13 +279,17 @@ export FINAL_INPUT ?= route_hold
 # After the fast-corner round, a last antenna round runs in a stage of its
 # own (route_antennas.tcl), and the final database comes from it.
 export FINAL_SOURCE = $(if $(filter route_hold,$(FINAL_INPUT)),route_timing,$(FINAL_INPUT))
-export ANTENNA_INPUT ?= route_electrical
+# The antenna stage runs ahead of the electrical stage: behind it, its first
+# round held at 4 to 6 router markers in trials T14c to T14i and kept none
+# of its diodes (up to 171 antenna nets); the nets that the electrical
+# stage routes again get their diodes in the timing stage.
+export ANTENNA_INPUT ?= route_hold
 
 # Slew and capacitance repair on the extracted fast round's database
 # (route_electrical.tcl): SRAM output nets routed again on their own, other
 # long data nets buffered every ELECTRICAL_WIRE_LENGTH um, clock nets routed
 # again with ELECTRICAL_CLOCK_NETS = 1. The antenna round reads its database.
-export ELECTRICAL_INPUT       ?= route_hold
+export ELECTRICAL_INPUT       ?= route_antennas
 export ELECTRICAL_WIRE_LENGTH ?= 400
 export ELECTRICAL_CLOCK_NETS  ?= 2
 export ELECTRICAL_CLOCK_FANOUT ?= 8
@@ -312,7 +316,7 @@ ROUTE_ANTENNA_SETTINGS = ANTENNA_INPUT DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MAR
 
 # Last setup repair at ss and hold repair at ff on the antenna stage's
 # database (route_timing.tcl), each on extracted parasitics of its corner
-export TIMING_INPUT        ?= route_antennas
+export TIMING_INPUT        ?= route_electrical
 export TIMING_SETUP_MARGIN ?= 0.05
 export TIMING_HOLD_MARGIN  ?= 0.05
 TIMING_SETTINGS = TIMING_INPUT TIMING_SETUP_MARGIN TIMING_HOLD_MARGIN RCX_RULES_MAX RCX_RULES_MIN ROUTE_REPAIR_DONT_USE \

@@ -92,16 +92,71 @@ if {![info exists ::env(ANTENNA_SECOND_ROUND)]} {
   # The round's fallback restores the router report of the database it
   # starts from: that of the last repair round.
   file copy -force $::env(BUILD_DIR)/reports/$::env(ANTENNA_INPUT)_drc.rpt $drc_report
-  set kept ""
-  set after_first [antenna_round $report $drc_report [stage_path route_antennas].before_antennas kept]
-  if {$kept ne ""} {
-    # The second round still routes the nets left again bare (T14c: 167
-    # nets kept after 4 router violations at the bound)
-    file rename -force $kept [stage_path route_antennas]
-  } else {
-    if {![design_is_routed]} {
-      error "nets left unrouted"
+  set block [ord::get_db_block]
+  set after_first [check_antennas -report_file $report]
+  puts "Antenna nets after the router: $after_first"
+  if {$after_first > 0} {
+    set snapshot [stage_path route_antennas].before_antennas
+    write_db $snapshot
+    file copy -force $drc_report $drc_report.before_antennas
+    set antenna_nets [antenna_report_nets $report]
+    repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
+      -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ANTENNA_ITERATIONS) -verbose 1
+    set left [llength [drc_markers $drc_report]]
+
+    # Router markers left: the antenna nets at them lose their new diodes
+    # and their wires and are routed again, and keep their antenna
+    # violations. In T14c to T14h the round held at 4 or 5 markers, shorts
+    # at the new diodes of two nets, and kept no diode of 170 nets. The
+    # diodes keep their names until the last router run of the session
+    # (DRT-0297).
+    if {$left > 0} {
+      set names {}
+      foreach marker [drc_markers $drc_report] {
+        lappend names {*}[lindex $marker 0]
+      }
+      global_route -start_incremental
+      set bare 0
+      set removed 0
+      foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || $name ni $antenna_nets} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] getName] eq $::env(DIODE_CELL)} {
+            $iterm disconnect
+            odb::dbInst_destroy $inst
+            incr removed
+          }
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        incr bare
+      }
+      global_route -end_incremental -allow_congestion
+      detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ANTENNA_ITERATIONS) -verbose 1
+      set left [llength [drc_markers $drc_report]]
+      puts "Antenna round: $bare nets at the markers routed again without $removed diodes, $left router violations left"
     }
+    if {$left > 0 || ![design_is_routed -verbose]} {
+      file rename -force $drc_report $drc_report.antenna_round
+      file rename -force $drc_report.before_antennas $drc_report
+      puts "Antenna round: $left router violations left; the database before its diodes is kept,\
+            with $after_first antenna nets"
+      file rename -force $snapshot [stage_path route_antennas]
+    } else {
+      file delete $snapshot $drc_report.before_antennas
+      renumber_diodes
+      set after_first [check_antennas -report_file $report]
+      puts "Antenna round: no router violations, $after_first antenna nets left"
+      save_stage route_antennas
+    }
+  } else {
     save_stage route_antennas
   }
 

@@ -219,7 +219,7 @@ if {$left > 0 || !$routed} {
   if {$corner eq "slow"} {
     file copy -force [stage_path $input] [stage_path route_timing]
     file mtime [stage_path route_timing] [clock seconds]
-    file copy -force $::env(BUILD_DIR)/reports/route_antennas_drc.rpt $drc_report
+    file copy -force $::env(BUILD_DIR)/reports/${input}_drc.rpt $drc_report
   } else {
     file copy -force $drc_report.slow $drc_report
   }
