@@ -278,25 +278,32 @@ export FINAL_INPUT ?= route_hold
 
 # After the fast-corner round, a last antenna round runs in a stage of its
 # own (route_antennas.tcl), and the final database comes from it.
-export FINAL_SOURCE = $(if $(filter route_hold,$(FINAL_INPUT)),route_timing,$(FINAL_INPUT))
-# The antenna stage runs ahead of the electrical stage: behind it, its first
-# round held at 4 to 6 router markers in trials T14c to T14i and kept none
-# of its diodes (up to 171 antenna nets); the nets that the electrical
-# stage routes again get their diodes in the timing stage.
-export ANTENNA_INPUT ?= route_hold
+# TIMING_STAGE = 1 adds the last timing stage (route_timing.tcl) ahead of
+# the fill cells. The defaults follow the stages of the closing run R13c;
+# the T14 trials' settings are given in the T14 record, section 2.
+export TIMING_STAGE ?= 0
+export FINAL_SOURCE = $(if $(filter route_hold,$(FINAL_INPUT)),$(if $(filter 1,$(TIMING_STAGE)),route_timing,route_antennas),$(FINAL_INPUT))
+export ANTENNA_INPUT ?= route_electrical
 
 # Slew and capacitance repair on the extracted fast round's database
 # (route_electrical.tcl): SRAM output nets routed again on their own, other
 # long data nets buffered every ELECTRICAL_WIRE_LENGTH um, clock nets routed
-# again with ELECTRICAL_CLOCK_NETS = 1. The antenna round reads its database.
-export ELECTRICAL_INPUT       ?= route_antennas
+# again with ELECTRICAL_CLOCK_NETS = 1 or split among twin drivers with 2.
+# Nets whose pins span at most ELECTRICAL_GUIDE_SPAN um (0 for none) are
+# routed last on guides of their own; REROUTE_RETRIES routes the nets at
+# router markers again. The antenna round reads its database. The T14
+# trials ran ELECTRICAL_CLOCK_NETS = 2, ELECTRICAL_GUIDE_SPAN = 60,
+# ELECTRICAL_ROUNDS = 2 and REROUTE_RETRIES = 2, and T14j also the antenna
+# stage ahead of this one (ANTENNA_INPUT = route_hold, ELECTRICAL_INPUT =
+# route_antennas, TIMING_INPUT = route_electrical, TIMING_STAGE = 1).
+export ELECTRICAL_INPUT       ?= route_hold
 export ELECTRICAL_WIRE_LENGTH ?= 400
-export ELECTRICAL_CLOCK_NETS  ?= 2
+export ELECTRICAL_CLOCK_NETS  ?= 0
 export ELECTRICAL_CLOCK_FANOUT ?= 8
 export ELECTRICAL_GUIDE_PITCH ?= 6.9
-export ELECTRICAL_GUIDE_SPAN  ?= 60
-export ELECTRICAL_ROUNDS      ?= 2
-export REROUTE_RETRIES        ?= 2
+export ELECTRICAL_GUIDE_SPAN  ?= 0
+export ELECTRICAL_ROUNDS      ?= 1
+export REROUTE_RETRIES        ?= 0
 ELECTRICAL_SETTINGS = ELECTRICAL_INPUT ELECTRICAL_WIRE_LENGTH ELECTRICAL_CLOCK_NETS ELECTRICAL_CLOCK_FANOUT ELECTRICAL_GUIDE_PITCH ELECTRICAL_GUIDE_SPAN ELECTRICAL_ROUNDS REROUTE_RETRIES RCX_RULES_MAX ROUTE_REPAIR_DONT_USE \
                       SLEW_MARGIN TOUCHUP_CAP_MARGIN PLACE_PADDING TIE_CELL_PADDING ROUTE_REROUTE_ITERATIONS DIODE_CELL
 
@@ -310,13 +317,13 @@ export HOLD_INPUT ?= route_touchup
 # Antenna rounds in that stage: the second routes the nets left again
 # without their diodes and repairs them once more.
 export ANTENNA_ROUNDS ?= 2
-# In T14c the first round stopped at 4 router violations after 10 passes
-export ANTENNA_STAGE_ITERATIONS ?= 20
+# Router passes of each antenna round (20 in the T14 trials)
+export ANTENNA_STAGE_ITERATIONS ?= 10
 ROUTE_ANTENNA_SETTINGS = ANTENNA_INPUT DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_STAGE_ITERATIONS ANTENNA_ROUNDS
 
-# Last setup repair at ss and hold repair at ff on the antenna stage's
+# Last setup and hold repair at ss, then hold repair at ff, on the antenna stage's
 # database (route_timing.tcl), each on extracted parasitics of its corner
-export TIMING_INPUT        ?= route_electrical
+export TIMING_INPUT        ?= route_antennas
 export TIMING_SETUP_MARGIN ?= 0.05
 export TIMING_HOLD_MARGIN  ?= 0.05
 TIMING_SETTINGS = TIMING_INPUT TIMING_SETUP_MARGIN TIMING_HOLD_MARGIN RCX_RULES_MAX RCX_RULES_MIN ROUTE_REPAIR_DONT_USE \

@@ -50,6 +50,8 @@ T01 and the kit's KLayout deck from R01 on.
    R12    touch-up between routed rounds    sign-off     +0.063   0.00     +0.026   0         0      588,329 um2
    T13    electrical stage trials a to c    routed rep.  +0.01    0.00     +0.02    n/a       n/a    not recorded
    R13    electrical stage, antenna rounds  sign-off     +0.001   0.00     +0.022   0         0      586,205 um2
+   E07    ECO, lane mask at next step       ECO place    -0.88    -3.06    n/a      n/a       n/a    284 cells added
+   T14    guides, twin drivers, timing      routed rep.  -0.02    -0.02    -0.06    n/a       n/a    not recorded
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
@@ -85,3 +87,8 @@ T13a and T13b are in the R13 record, section 3. R13's are the sign-off of
 R13b and of the closing run R13c at ``79e9165``, on T13c's database, which
 equal each other; antenna passes there, and ``signoff.csv`` holds R13c's
 figures (R13 record).
+E07's figures are the ECO's placement estimates after resizing on R13c's
+database, at 4 threads, without its route (E07 record). T14's are trial
+T14j's own reading (the kit's extraction at ss and ff, one corner a
+session, flow SDC); the other trials are in the T14 record, section 3. T14
+has no sign-off run, and ``signoff.csv`` still holds R13c's figures.

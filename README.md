@@ -25,14 +25,22 @@ this took slew misses from 283 pins to 99, capacitance misses from 83 to
 19 and antenna nets from 10 to 0; setup is met by 1 ps. R13c printed
 `make signoff: 9 passed, 4 failed in 48 min`: the nine base steps (layout,
 views, picture, sign-off, floorplan, clock, SRAM-pin, scan and reset
-checks) passed, and the four zone-width ECO steps failed. The RTL is
+checks) passed, and the four zone-width ECO steps failed. After R13c, trials T14a to T14j
+(T14 record) took the capacitance misses to none by routing the SRAM read
+outputs on guides of their own, and the clock-net slew misses to none by
+splitting those nets among twin drivers, but no trial kept setup, hold and
+antennas met at the same time, so these steps are left off in the default
+settings (the T14 record, section 2, gives them) and R13c stays the
+closing run. The RTL is
 frozen at commit `d55b527` with a die of 3833.64 x 2556.80 um (7,351,388 um2
 over the L). The zone-width revision exists as patches, a bench and an ECO
 stage whose patch passes equivalence; no routed ECO database exists. Its
 whole-block global route stopped with congestion in R09, R11 and R13b
 (GRT-0116, overflow 120 in R13c as in R13b); on R12's database (R12b) it routed, but added 1,653 antenna
-diodes against the limit of 300 cells added or moved, and the new logic
-misses setup (-4.18 ns after resizing, placement estimates).
+diodes against the limit of 300 cells added or moved. With the lane mask
+decoded at the next-step registers (E07), the new logic misses setup by
+0.88 ns after resizing on four credit endpoints of the image FIFO (placement
+estimates on R13c's database), against 4.18 ns before.
 
 ## Targets and results
 
@@ -80,7 +88,7 @@ holds every result and is made afresh by the commands below.
 | `make floorplan` | floorplan, macros, pins, taps and power grid |
 | `make place` | through detailed placement, with `build/nakusp_tfm/reports/place.txt` |
 | `make cts`, `make global-route`, `make route` | clock trees and fast-corner hold repair, global route with antenna repair, detailed route |
-| `make final` | setup, slew and hold repair on the routed database at the slow corner (`route_setup`), a touch-up that moves late port registers onto taps higher in their clock branch and repairs setup and hold at ss with an incremental route of the changed nets (`route_touchup`), hold at the fast corner (`route_hold`), a slew and capacitance stage on extracted parasitics in two rounds that splits the loads of a clock net over the limit among twins of its driver, buffers long data nets by length and routes the short nets, SRAM read outputs among them, on guides of their own (`route_electrical`), a last antenna stage in sessions of its own, whose second round routes the nets left again bare (`route_antennas`), a last setup repair at ss and hold repair at ff on extracted parasitics (`route_timing`), fill cells, and the GDS (`build/nakusp_tfm/nakusp_tfm.gds`); `HOLD_INPUT=route_setup` leaves the touch-up out, `FINAL_INPUT=route_setup` skips the touch-up and every stage after the slow-corner round, `FINAL_INPUT=detail_route` every routed round; after each repair the rounds route the whole block again (`ROUTE_REPAIR_SCOPE=all`, or `changed` for the repaired nets only) |
+| `make final` | setup, slew and hold repair on the routed database at the slow corner (`route_setup`), a touch-up that moves late port registers onto taps higher in their clock branch and repairs setup and hold at ss with an incremental route of the changed nets (`route_touchup`), hold at the fast corner (`route_hold`), a slew and capacitance stage on extracted parasitics that routes SRAM read outputs again and buffers long data nets by length, each without its antenna diodes, and with the T14 settings splits the loads of a clock net over the limit among twins of its driver and routes short nets on guides of their own (`route_electrical`), a last antenna stage in sessions of its own, whose second round routes the nets left again bare (`route_antennas`), with `TIMING_STAGE=1` a last setup and hold repair at ss and hold repair at ff on extracted parasitics (`route_timing`), fill cells, and the GDS (`build/nakusp_tfm/nakusp_tfm.gds`); `HOLD_INPUT=route_setup` leaves the touch-up out, `FINAL_INPUT=route_setup` skips the touch-up and every stage after the slow-corner round, `FINAL_INPUT=detail_route` every routed round; after each repair the rounds route the whole block again (`ROUTE_REPAIR_SCOPE=all`, or `changed` for the repaired nets only) |
 | `make views` | LEF abstract, Liberty at ss and ff, netlist, SPEF at ss, ff and tt (maximum, minimum and nominal RC), and SDC in `build/nakusp_tfm/views/` |
 | `make clock-report CLOCK_STAGE=final` | insertion delay and skew by sink group, one corner a session |
 | `make check-floorplan` | holds a placed or routed database (`PLACED_DB=`) to the floorplan and scan targets |
@@ -126,7 +134,7 @@ compare with; `signoff run --only lock` in the working checkout at
 bit, the four-state reset simulation leaves no control output unknown,
 and the floorplan check passes.
 
-Since R01 (records C02 to C05, R02 to R13, E01 to E06):
+Since R01 (records C02 to C05, R02 to R13, T14, E01 to E07):
 
 - The clock trees are built by the flow's own script: recursive bisection
   of the sinks, buffered levels chosen by net load, each clock gate fed as
@@ -166,6 +174,19 @@ Since R01 (records C02 to C05, R02 to R13, E01 to E06):
   on R01's database and is placed by its nets (E04).
 
 Open, each sign-off miss with its figure in `signoff/pending`:
+
+- T14 (T14 record): SRAM read outputs routed by the detailed router alone
+  on one guide of the gcells that hold their pins take 16 to 27 um of wire
+  (270 to 760 um from the global route), which clears every capacitance
+  miss; clock nets over the slew limit split among twins of their driver
+  (at most 8 loads each) clear the clock-net slew misses. Behind these
+  edits the antenna stage's first round held at 4 to 6 router markers,
+  and the twins moved clock arrivals by up to 0.1 ns; the timing stage
+  that repairs them fell back when its own router run left markers.
+  Trial T14j, with the antenna stage ahead of the electrical stage, read
+  setup -0.02 ns at ss, hold -0.06 ns at ff, 25 slew pins at ss, no capacitance
+  miss and 24 antenna nets (own extraction). The steps are settings of the flow, off by
+  default, and no clean-checkout closing run was made of them.
 
 - R13c's misses (R13 record, sections 3 and 5): 99 slew misses at ss (tt
   and ff met), 79 of them on five clock-tree nets whose `clkbuf_16`
@@ -227,9 +248,11 @@ Open, each sign-off miss with its figure in `signoff/pending`:
   routes the whole block again after the patch (E05), which converged on
   R05a's database, but each whole-block route also repairs antennas, and
   its diodes are new cells against the ECO's limit of 300 cells added or
-  moved. The new logic misses setup by 4.4 ns after resizing, for causes
-  that the 300-cell limit leaves no room to mend (E04, section 4). The
-  ECO's GDS, views, sign-off and release are not made.
+  moved. The new logic missed setup by 4.4 ns after resizing (E04,
+  section 4); with the lane mask decoded at the next-step registers and
+  the skip registered at its source (E07, 284 cells), it misses by 0.88 ns
+  on four credit endpoints, whose late input is the base credit adder.
+  The ECO's GDS, views, sign-off and release are not made.
 - SRAM timing at the slow and fast corners rests on the kit's typical view
   with a 10% derate, so every SRAM figure is an estimate; three SRAM pin
   groups exceed the 0.15 ns pin target on that view (R13b).
