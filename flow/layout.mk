@@ -276,14 +276,14 @@ export ROUTE_ANTENNA_ITERATIONS = 10
 # missed by 0.09 ns at tt and ff on 29 and 65 endpoints.
 export FINAL_INPUT ?= route_hold
 
-# After the fast-corner round, a last antenna round runs in a stage of its
-# own (route_antennas.tcl), and the final database comes from it.
-# TIMING_STAGE = 1 adds the last timing stage (route_timing.tcl) ahead of
-# the fill cells. The defaults follow the stages of the closing run R13c;
-# the T14 trials' settings are given in the T14 record, section 2.
-export TIMING_STAGE ?= 0
+# After the fast-corner round come the antenna stage (route_antennas.tcl),
+# the electrical stage and the last timing stage (route_timing.tcl), which
+# feeds the fill cells. TIMING_STAGE = 0 leaves the timing stage out, and
+# the final database then comes from the antenna stage, as in R13c
+# (ANTENNA_INPUT = route_electrical, ELECTRICAL_INPUT = route_hold).
+export TIMING_STAGE ?= 1
 export FINAL_SOURCE = $(if $(filter route_hold,$(FINAL_INPUT)),$(if $(filter 1,$(TIMING_STAGE)),route_timing,route_antennas),$(FINAL_INPUT))
-export ANTENNA_INPUT ?= route_electrical
+export ANTENNA_INPUT ?= route_hold
 
 # Slew and capacitance repair on the extracted fast round's database
 # (route_electrical.tcl): SRAM output nets routed again on their own, other
@@ -291,19 +291,16 @@ export ANTENNA_INPUT ?= route_electrical
 # again with ELECTRICAL_CLOCK_NETS = 1 or split among twin drivers with 2.
 # Nets whose pins span at most ELECTRICAL_GUIDE_SPAN um (0 for none) are
 # routed last on guides of their own; REROUTE_RETRIES routes the nets at
-# router markers again. The antenna round reads its database. The T14
-# trials ran ELECTRICAL_CLOCK_NETS = 2, ELECTRICAL_GUIDE_SPAN = 60,
-# ELECTRICAL_ROUNDS = 2 and REROUTE_RETRIES = 2, and T14j also the antenna
-# stage ahead of this one (ANTENNA_INPUT = route_hold, ELECTRICAL_INPUT =
-# route_antennas, TIMING_INPUT = route_electrical, TIMING_STAGE = 1).
-export ELECTRICAL_INPUT       ?= route_hold
+# router markers again. R13c ran ELECTRICAL_CLOCK_NETS = 0,
+# ELECTRICAL_GUIDE_SPAN = 0, ELECTRICAL_ROUNDS = 1 and REROUTE_RETRIES = 0.
+export ELECTRICAL_INPUT       ?= route_antennas
 export ELECTRICAL_WIRE_LENGTH ?= 400
-export ELECTRICAL_CLOCK_NETS  ?= 0
+export ELECTRICAL_CLOCK_NETS  ?= 2
 export ELECTRICAL_CLOCK_FANOUT ?= 8
 export ELECTRICAL_GUIDE_PITCH ?= 6.9
-export ELECTRICAL_GUIDE_SPAN  ?= 0
-export ELECTRICAL_ROUNDS      ?= 1
-export REROUTE_RETRIES        ?= 0
+export ELECTRICAL_GUIDE_SPAN  ?= 60
+export ELECTRICAL_ROUNDS      ?= 2
+export REROUTE_RETRIES        ?= 2
 ELECTRICAL_SETTINGS = ELECTRICAL_INPUT ELECTRICAL_WIRE_LENGTH ELECTRICAL_CLOCK_NETS ELECTRICAL_CLOCK_FANOUT ELECTRICAL_GUIDE_PITCH ELECTRICAL_GUIDE_SPAN ELECTRICAL_ROUNDS REROUTE_RETRIES RCX_RULES_MAX ROUTE_REPAIR_DONT_USE \
                       SLEW_MARGIN TOUCHUP_CAP_MARGIN PLACE_PADDING TIE_CELL_PADDING ROUTE_REROUTE_ITERATIONS DIODE_CELL
 
@@ -317,13 +314,14 @@ export HOLD_INPUT ?= route_touchup
 # Antenna rounds in that stage: the second routes the nets left again
 # without their diodes and repairs them once more.
 export ANTENNA_ROUNDS ?= 2
-# Router passes of each antenna round (20 in the T14 trials)
-export ANTENNA_STAGE_ITERATIONS ?= 10
+# Router passes of each antenna round (10 in R13c)
+export ANTENNA_STAGE_ITERATIONS ?= 20
 ROUTE_ANTENNA_SETTINGS = ANTENNA_INPUT DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_STAGE_ITERATIONS ANTENNA_ROUNDS
 
-# Last setup and hold repair at ss, then hold repair at ff, on the antenna stage's
-# database (route_timing.tcl), each on extracted parasitics of its corner
-export TIMING_INPUT        ?= route_antennas
+# Last setup and hold repair at ss, then hold repair at ff, on the electrical
+# stage's database (route_timing.tcl), each on extracted parasitics of its
+# corner
+export TIMING_INPUT        ?= route_electrical
 export TIMING_SETUP_MARGIN ?= 0.05
 export TIMING_HOLD_MARGIN  ?= 0.05
 TIMING_SETTINGS = TIMING_INPUT TIMING_SETUP_MARGIN TIMING_HOLD_MARGIN RCX_RULES_MAX RCX_RULES_MIN ROUTE_REPAIR_DONT_USE \

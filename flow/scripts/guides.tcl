@@ -3,16 +3,27 @@
 # Detailed routes of chosen nets on a routed database
 # ==============================================================================
 
-# Each net given (dbNet objects) loses its wires and gets one guide, the
-# gcells that hold its pins, on every routing layer; the detailed router
-# then routes these nets alone. Returns the router violations left.
+# Each net given (dbNet objects) loses its wires and its guides and gets
+# one guide, the gcells that hold its pins, on every routing layer; the
+# detailed router then routes these nets. Every other net keeps the guides
+# of its global route. Up to T14j the guides were swapped through
+# grt::clear_route_guides and read_guides, which left guides on these nets
+# alone (85 of 55,557 nets in T14j's electrical database). Every later
+# router run in the chain then saw the other nets' wires without guides, as
+# wires it could not move, and held at 5 to 11 markers; a net that lost its
+# wires there got no guide at all and stayed unrouted. The guide file is
+# written as a record only. Returns the router violations left.
 proc route_on_own_guides {nets guides drc_report} {
   set pitch [ord::microns_to_dbu $::env(ELECTRICAL_GUIDE_PITCH)]
+  set tech [ord::get_db_tech]
   set file [open $guides w]
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
     }
     set x0 ""
     foreach term [concat [$net getITerms] [$net getBTerms]] {
@@ -32,14 +43,14 @@ proc route_on_own_guides {nets guides drc_report} {
     set y1 [expr {($y1 / $pitch + 1) * $pitch}]
     puts $file [$net getName]
     puts $file "("
-    foreach layer {met1 met2 met3 met4} {
-      puts $file "$x0 $y0 $x1 $y1 $layer"
+    foreach name {met1 met2 met3 met4} {
+      puts $file "$x0 $y0 $x1 $y1 $name"
+      set layer [$tech findLayer $name]
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
     }
     puts $file ")"
   }
   close $file
-  grt::clear_route_guides
-  read_guides $guides
   detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_REROUTE_ITERATIONS) -verbose 1
   return [llength [drc_markers $drc_report]]
 }
