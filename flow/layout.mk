@@ -276,14 +276,15 @@ export ROUTE_ANTENNA_ITERATIONS = 10
 # missed by 0.09 ns at tt and ff on 29 and 65 endpoints.
 export FINAL_INPUT ?= route_hold
 
-# After the fast-corner round come the antenna stage (route_antennas.tcl),
-# the electrical stage and the last timing stage (route_timing.tcl), which
-# feeds the fill cells. TIMING_STAGE = 0 leaves the timing stage out, and
-# the final database then comes from the antenna stage, as in R13c
-# (ANTENNA_INPUT = route_electrical, ELECTRICAL_INPUT = route_hold).
+# After the fast-corner round come the electrical stage, the last timing
+# stage (route_timing.tcl) and the antenna stage (route_antennas.tcl), which
+# feeds the fill cells. Trial T15a ran the antenna stage first
+# (ANTENNA_INPUT = route_hold, ELECTRICAL_INPUT = route_antennas), and the
+# timing stage's own antenna round left 2 nets. TIMING_STAGE = 0 leaves the
+# timing stage out, as in R13c (ANTENNA_INPUT = route_electrical).
 export TIMING_STAGE ?= 1
-export FINAL_SOURCE = $(if $(filter route_hold,$(FINAL_INPUT)),$(if $(filter 1,$(TIMING_STAGE)),route_timing,route_antennas),$(FINAL_INPUT))
-export ANTENNA_INPUT ?= route_hold
+export FINAL_SOURCE = $(if $(filter route_hold,$(FINAL_INPUT)),$(if $(filter 1,$(TIMING_STAGE)),$(if $(filter route_timing,$(ANTENNA_INPUT)),route_antennas,route_timing),route_antennas),$(FINAL_INPUT))
+export ANTENNA_INPUT ?= route_timing
 
 # Slew and capacitance repair on the extracted fast round's database
 # (route_electrical.tcl): SRAM output nets routed again on their own, other
@@ -293,15 +294,16 @@ export ANTENNA_INPUT ?= route_hold
 # routed last on guides of their own; REROUTE_RETRIES routes the nets at
 # router markers again. R13c ran ELECTRICAL_CLOCK_NETS = 0,
 # ELECTRICAL_GUIDE_SPAN = 0, ELECTRICAL_ROUNDS = 1 and REROUTE_RETRIES = 0.
-export ELECTRICAL_INPUT       ?= route_antennas
+export ELECTRICAL_INPUT       ?= route_hold
 export ELECTRICAL_WIRE_LENGTH ?= 400
 export ELECTRICAL_CLOCK_NETS  ?= 2
 export ELECTRICAL_CLOCK_FANOUT ?= 8
 export ELECTRICAL_GUIDE_PITCH ?= 6.9
 export ELECTRICAL_GUIDE_SPAN  ?= 60
-export ELECTRICAL_ROUNDS      ?= 2
+export ELECTRICAL_DETOUR_SPAN ?= 400
+export ELECTRICAL_ROUNDS      ?= 3
 export REROUTE_RETRIES        ?= 2
-ELECTRICAL_SETTINGS = ELECTRICAL_INPUT ELECTRICAL_WIRE_LENGTH ELECTRICAL_CLOCK_NETS ELECTRICAL_CLOCK_FANOUT ELECTRICAL_GUIDE_PITCH ELECTRICAL_GUIDE_SPAN ELECTRICAL_ROUNDS REROUTE_RETRIES RCX_RULES_MAX ROUTE_REPAIR_DONT_USE \
+ELECTRICAL_SETTINGS = ELECTRICAL_INPUT ELECTRICAL_WIRE_LENGTH ELECTRICAL_CLOCK_NETS ELECTRICAL_CLOCK_FANOUT ELECTRICAL_GUIDE_PITCH ELECTRICAL_GUIDE_SPAN ELECTRICAL_DETOUR_SPAN ELECTRICAL_ROUNDS REROUTE_RETRIES RCX_RULES_MAX ROUTE_REPAIR_DONT_USE \
                       SLEW_MARGIN TOUCHUP_CAP_MARGIN PLACE_PADDING TIE_CELL_PADDING ROUTE_REROUTE_ITERATIONS DIODE_CELL
 
 # The touch-up (route_touchup.tcl) runs between the slow-corner round and the
@@ -326,7 +328,7 @@ export TIMING_SETUP_MARGIN ?= 0.05
 export TIMING_HOLD_MARGIN  ?= 0.05
 TIMING_SETTINGS = TIMING_INPUT TIMING_SETUP_MARGIN TIMING_HOLD_MARGIN RCX_RULES_MAX RCX_RULES_MIN ROUTE_REPAIR_DONT_USE \
                   MAX_BUFFER_PERCENT PLACE_PADDING TIE_CELL_PADDING ROUTE_REROUTE_ITERATIONS DIODE_CELL ANTENNA_ITERATIONS \
-                  ANTENNA_MARGIN ROUTE_ANTENNA_ITERATIONS ELECTRICAL_GUIDE_PITCH ELECTRICAL_GUIDE_SPAN REROUTE_RETRIES
+                  ANTENNA_MARGIN ROUTE_ANTENNA_ITERATIONS ELECTRICAL_GUIDE_PITCH ELECTRICAL_GUIDE_SPAN REROUTE_RETRIES ANTENNA_INPUT
 
 # Touch-up on extracted parasitics (route_touchup.tcl). Port registers of the
 # clocks named that arrive more than the window after the mean of every

@@ -56,9 +56,8 @@ proc route_on_own_guides {nets guides drc_report} {
 }
 
 # The incremental global route takes only the nets whose connections
-# changed, so a net that only lost its wires kept no guide and was left
-# unrouted (170 of 171 nets in the second antenna round of trial T14e).
-# One of its pins is connected again, which marks it for the route.
+# changed. One pin of a net routed again is connected again, so that the
+# net gets fresh guides as well as losing its wires.
 proc mark_for_route {net} {
   set iterm [lindex [$net getITerms] 0]
   if {$iterm ne ""} {

@@ -111,6 +111,27 @@ foreach name $violators {
     dict set rebuffer [$net getName] $net
   }
 }
+# SRAM read outputs that still carry antenna diodes from their earlier,
+# longer routes go too: in R14 sign_bank_3 dout1[8] had 18 diodes and
+# 28.16 fF at sign-off against the pin's 27.56 fF, with 10 fF of wire.
+set diode_outputs 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $reroute [$net getName]]} {
+    continue
+  }
+  set driver [driver_inst $net]
+  if {$driver eq "" || ![[$driver getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::env(DIODE_CELL)} {
+      dict set reroute [$net getName] $net
+      incr diode_outputs
+      break
+    }
+  }
+}
+puts "SRAM outputs with antenna diodes: $diode_outputs"
 puts "Violating pins: [llength $violators]; nets: [dict size $reroute] SRAM outputs to route again,\
       [dict size $rebuffer] to buffer, [dict size $clock_nets] clock nets, $skipped pins on SRAM inputs or ports left"
 foreach {title nets} [list "SRAM outputs" $reroute "Data nets" $rebuffer "Clock nets" $clock_nets] {
@@ -388,6 +409,23 @@ foreach inst [$block getInsts] {
 
 # Short nets go last, on guides of their own
 set short [short_nets [dict values $touched] $::env(ELECTRICAL_GUIDE_SPAN)]
+
+# Data nets still over the limit after the first round detour round the
+# SRAM cluster: _16822_ (a nor2_8) had 0.13 pF of wire for loads 220 um
+# away in trial T15a, and no larger driver or buffer mends that. From the
+# second round on, those that span at most ELECTRICAL_DETOUR_SPAN um go on
+# guides of their own too.
+if {$round > 1} {
+  set detoured {}
+  dict for {name net} $rebuffer {
+    if {[$block findNet $name] ne "NULL" && $net ni $short} {
+      lappend detoured $net
+    }
+  }
+  set detoured [short_nets $detoured $::env(ELECTRICAL_DETOUR_SPAN)]
+  puts "Data nets on guides of their own: [llength $detoured]"
+  set short [concat $short $detoured]
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -25,9 +25,19 @@ set block [ord::get_db_block]
 
 set spef  [file join $::env(BUILD_DIR) ${input}_timing_$corner.spef]
 set rules [expr {$corner eq "slow" ? $::env(RCX_RULES_MAX) : $::env(RCX_RULES_MIN)}]
-exec env EXTRACT_STAGE=$input EXTRACT_SPEF=$spef EXTRACT_RULES=$rules openroad -no_init -no_splash -exit \
-  [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+set reroute_nets [expr {[info exists ::env(TIMING_REROUTE)] ? $::env(TIMING_REROUTE) : {}}]
+if {[llength $reroute_nets] == 0} {
+  exec env EXTRACT_STAGE=$input EXTRACT_SPEF=$spef EXTRACT_RULES=$rules openroad -no_init -no_splash -exit \
+    [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+}
 read_spef -corner $corner $spef
+
+# Port budgets count from the register nearest the mean clock arrival, which
+# the SDC picks when it is read. Read before the parasitics, it took a
+# register 0.55 ns later than the one picked after them on T15b's
+# electrical database, and the stage repaired m_img_tready paths that
+# sign-off does not see while sign_csb0[0] stayed at -0.12 ns.
+read_sdc $::env(SDC_FILE)
 
 proc report_state {title} {
   puts "== $title"
@@ -49,6 +59,7 @@ proc next_session {} {
   global corner
   if {$corner eq "slow"} {
     set ::env(TIMING_CORNER) fast
+    unset -nocomplain ::env(TIMING_REROUTE)
     exec openroad -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr
   }
 }
@@ -78,14 +89,73 @@ foreach name $pin_buffers {
   [$block findInst $name] setDoNotTouch 0
 }
 set_dont_use $::env(ROUTE_REPAIR_DONT_USE)
-global_route -start_incremental
-# No gate cloning, for the reason given in route_touchup.tcl (DRT-0222)
-if {$fix_setup} {
-  repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -skip_gate_cloning \
-    -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+
+# The resizer rebuilds a changed net's parasitics from its global route and
+# stops where the stored guides do not reach every pin (RSZ-0074 on net23083
+# in trial T15b, four pins within 15 um, guides from the fast-corner
+# round's whole-block route). Holding the net and its cells did not stop
+# it. The session starts again, at most five times, and first routes each
+# such net again on fresh guides.
+proc route_again {nets drc_report} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set held {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set first [lindex [$net getITerms] 0]
+    if {$first ne "" && [[$first getInst] isDoNotTouch]} {
+      [$first getInst] setDoNotTouch 0
+      lappend held [$first getInst]
+    }
+    mark_for_route $net
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_REROUTE_ITERATIONS) -verbose 1
+  return [llength [drc_markers $drc_report]]
 }
-if {$fix_hold} {
-  repair_timing -hold -hold_margin $::env(TIMING_HOLD_MARGIN) -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+if {[llength $reroute_nets] > 0} {
+  set left [route_again $reroute_nets $::env(BUILD_DIR)/reports/route_timing_drc.rpt]
+  if {$left > 0 || ![design_is_routed]} {
+    error "nets [join $reroute_nets {, }] routed again with $left router violations"
+  }
+  puts "Timing repair ($corner): nets [join $reroute_nets {, }] routed again on fresh guides"
+}
+
+proc repairs {} {
+  global fix_setup fix_hold
+  # No gate cloning, for the reason given in route_touchup.tcl (DRT-0222)
+  if {$fix_setup} {
+    repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -skip_gate_cloning \
+      -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+  }
+  if {$fix_hold} {
+    repair_timing -hold -hold_margin $::env(TIMING_HOLD_MARGIN) -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+  }
+}
+global_route -start_incremental
+set repair_log $::env(BUILD_DIR)/logs/route_timing_repairs_$corner.log
+if {[catch {tee -file $repair_log repairs} message]} {
+  set file [open $repair_log]
+  set text [read $file]
+  close $file
+  if {$message ne "RSZ-0074" || [llength $reroute_nets] >= 5 ||
+      ![regexp {and net '([^']+)'} $text -> failed] || $failed in $reroute_nets} {
+    error $message
+  }
+  puts "Timing repair ($corner): no global route tree for net $failed (RSZ-0074); the session starts again"
+  set ::env(TIMING_REROUTE) [concat $reroute_nets [list $failed]]
+  exec openroad -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr
+  exit
 }
 foreach name $pin_buffers {
   [$block findInst $name] setDoNotTouch 1
@@ -228,7 +298,17 @@ if {$left > 0 || !$routed} {
 }
 file copy -force $drc_report $drc_report.$corner
 
-# Diodes for the touched nets, in the same bounded round as the antenna stage
+# Diodes for the touched nets, in the same bounded round as the antenna
+# stage, unless that stage follows
+if {$::env(ANTENNA_INPUT) eq "route_timing"} {
+  if {![design_is_routed]} {
+    error "nets left unrouted"
+  }
+  report_design_area
+  save_stage route_timing
+  next_session
+  exit
+}
 set kept ""
 antenna_round $::env(BUILD_DIR)/reports/route_timing_antennas_$corner.rpt $drc_report \
   [stage_path route_timing].before_antennas kept
