@@ -313,9 +313,9 @@ ELECTRICAL_SETTINGS = ELECTRICAL_INPUT ELECTRICAL_WIRE_LENGTH ELECTRICAL_CLOCK_N
 # stale wires, and made setup, hold, port skew and antennas worse (R10
 # record).
 export HOLD_INPUT ?= route_touchup
-# Antenna rounds in that stage: the second routes the nets left again
-# without their diodes and repairs them once more.
-export ANTENNA_ROUNDS ?= 2
+# Antenna rounds in that stage: each after the first routes the nets left
+# again without their diodes and repairs them once more.
+export ANTENNA_ROUNDS ?= 4
 # Router passes of each antenna round (10 in R13c)
 export ANTENNA_STAGE_ITERATIONS ?= 20
 ROUTE_ANTENNA_SETTINGS = ANTENNA_INPUT DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_STAGE_ITERATIONS ANTENNA_ROUNDS

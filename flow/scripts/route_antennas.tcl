@@ -84,7 +84,7 @@ proc reroute_bare {names drc_report iterations} {
 set report $::env(BUILD_DIR)/reports/route_antennas.rpt
 set drc_report $::env(BUILD_DIR)/reports/route_antennas_drc.rpt
 
-if {![info exists ::env(ANTENNA_SECOND_ROUND)]} {
+if {![info exists ::env(ANTENNA_ROUND)]} {
   open_stage $::env(ANTENNA_INPUT)
   set ::clock_tree_built 1
   read_constraints
@@ -166,43 +166,50 @@ if {![info exists ::env(ANTENNA_SECOND_ROUND)]} {
   # instance names of its first run for the rest of a session, and the
   # renumbered diodes of the second round stopped it there (DRT-0297).
   if {$after_first > 0 && $::env(ANTENNA_ROUNDS) > 1} {
-    exec env ANTENNA_SECOND_ROUND=1 openroad -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr
+    exec env ANTENNA_ROUND=2 openroad -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr
   }
   exit
 }
 
-# Second round: the nets left are routed again bare and repaired once more.
-# If either step leaves router violations, the first round's database,
-# already saved, goes on with its antenna nets.
+# Later rounds: the nets left are routed again bare and repaired once more.
+# If either step leaves router violations, the last round's database,
+# already saved, goes on with its antenna nets. In T15e the second round
+# took 9 nets to 1 (pixel[23], met3 side-area ratio 1,305 against 400),
+# so up to ANTENNA_ROUNDS rounds run while nets are left.
+set round $::env(ANTENNA_ROUND)
 open_stage route_antennas
 set ::clock_tree_built 1
 read_constraints
 set left [antenna_report_nets $report]
 if {[llength $left] == 0} {
-  error "no antenna nets in $report for the second round"
+  error "no antenna nets in $report for round $round"
 }
-file copy -force $drc_report $drc_report.first_round
-file copy -force $report $report.first_round
-proc keep_first_round {reason} {
-  global drc_report report
-  puts "Second antenna round: $reason; the first round's database goes on"
-  file copy -force $drc_report $drc_report.second_round
-  file rename -force $drc_report.first_round $drc_report
-  file rename -force $report.first_round $report
+file copy -force $drc_report $drc_report.last_round
+file copy -force $report $report.last_round
+proc keep_last_round {reason} {
+  global drc_report report round
+  puts "Antenna round $round: $reason; the last round's database goes on"
+  file copy -force $drc_report $drc_report.round$round
+  file rename -force $drc_report.last_round $drc_report
+  file rename -force $report.last_round $report
   exit
 }
 set markers [reroute_bare $left $drc_report $::env(ROUTE_ANTENNA_ITERATIONS)]
 if {$markers > 0 || ![design_is_routed]} {
-  keep_first_round "$markers router violations after routing [llength $left] nets again"
+  keep_last_round "$markers router violations after routing [llength $left] nets again"
 }
 set kept ""
-antenna_round $report $drc_report [stage_path route_antennas].before_second kept
+set after [antenna_round $report $drc_report [stage_path route_antennas].before_round$round kept]
 if {$kept ne ""} {
   file delete $kept
-  keep_first_round "its diodes left router violations"
+  keep_last_round "its diodes left router violations"
 }
 if {![design_is_routed]} {
   error "nets left unrouted"
 }
-file delete $drc_report.first_round $report.first_round
+file delete $drc_report.last_round $report.last_round
 save_stage route_antennas
+puts "Antenna round $round: $after antenna nets left"
+if {$after > 0 && $round < $::env(ANTENNA_ROUNDS)} {
+  exec env ANTENNA_ROUND=[expr {$round + 1}] openroad -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr
+}
