@@ -69,6 +69,7 @@ $(eval $(call stage,route_touchup,$(BUILD_DIR)/$(TOUCHUP_INPUT).stamp flow/scrip
 $(eval $(call stage,route_electrical,$(BUILD_DIR)/$(ELECTRICAL_INPUT).stamp flow/scripts/route_clean.tcl flow/scripts/diodes.tcl flow/scripts/guides.tcl flow/scripts/extract.tcl $(CONSTRAINTS),$(ELECTRICAL_SETTINGS)))
 $(eval $(call stage,route_antennas,$(BUILD_DIR)/$(ANTENNA_INPUT).stamp flow/scripts/route_clean.tcl flow/scripts/diodes.tcl flow/scripts/guides.tcl $(CONSTRAINTS),$(ROUTE_ANTENNA_SETTINGS)))
 $(eval $(call stage,route_timing,$(BUILD_DIR)/$(TIMING_INPUT).stamp flow/scripts/route_clean.tcl flow/scripts/guides.tcl flow/scripts/extract.tcl $(CONSTRAINTS),$(TIMING_SETTINGS)))
+$(eval $(call stage,route_closing,$(BUILD_DIR)/$(CLOSING_INPUT).stamp flow/scripts/route_clean.tcl flow/scripts/guides.tcl flow/scripts/extract.tcl $(CONSTRAINTS),$(CLOSING_SETTINGS)))
 $(eval $(call stage,final,$(BUILD_DIR)/$(FINAL_SOURCE).stamp flow/scripts/stream.sh,$(FINAL_SETTINGS)))
 
 # Stages run in order through the stamps, never through database dates.
@@ -91,6 +92,7 @@ $(BUILD_DIR)/route_touchup.stamp: | $(BUILD_DIR)/$(TOUCHUP_INPUT).odb
 $(BUILD_DIR)/route_electrical.stamp: | $(BUILD_DIR)/$(ELECTRICAL_INPUT).odb
 $(BUILD_DIR)/route_antennas.stamp: | $(BUILD_DIR)/$(ANTENNA_INPUT).odb
 $(BUILD_DIR)/route_timing.stamp: | $(BUILD_DIR)/$(TIMING_INPUT).odb
+$(BUILD_DIR)/route_closing.stamp: | $(BUILD_DIR)/$(CLOSING_INPUT).odb
 $(BUILD_DIR)/final.stamp:        | $(BUILD_DIR)/$(FINAL_SOURCE).odb
 
 PLACED_DB ?= $(BUILD_DIR)/detail_place.odb

@@ -283,8 +283,20 @@ export FINAL_INPUT ?= route_hold
 # timing stage's own antenna round left 2 nets. TIMING_STAGE = 0 leaves the
 # timing stage out, as in R13c (ANTENNA_INPUT = route_electrical).
 export TIMING_STAGE ?= 1
-export FINAL_SOURCE = $(if $(filter route_hold,$(FINAL_INPUT)),$(if $(filter 1,$(TIMING_STAGE)),$(if $(filter route_timing,$(ANTENNA_INPUT)),route_antennas,route_timing),route_antennas),$(FINAL_INPUT))
+export CLOSING_INPUT = $(if $(filter route_hold,$(FINAL_INPUT)),$(if $(filter 1,$(TIMING_STAGE)),$(if $(filter route_timing,$(ANTENNA_INPUT)),route_antennas,route_timing),route_antennas),$(FINAL_INPUT))
 export ANTENNA_INPUT ?= route_timing
+
+# Closing ECO on the last routed stage's database (route_closing.tcl):
+# drivers of nets over the slew limit sized up, setup repaired by sizing and
+# pin swaps alone, the changed cells' nets routed again and the antenna rule
+# repaired once more. In R15 the antenna stage's diodes, last, left 23 slew
+# pins and setup -0.083 ns at sign-off. CLOSING_STAGE = 0 leaves it out.
+export CLOSING_STAGE ?= 1
+export CLOSING_SETUP_MARGIN ?= 0.1
+export FINAL_SOURCE = $(if $(filter 1,$(CLOSING_STAGE)),route_closing,$(CLOSING_INPUT))
+CLOSING_SETTINGS = CLOSING_INPUT CLOSING_SETUP_MARGIN RCX_RULES_MAX ROUTE_REPAIR_DONT_USE DONT_USE_CELLS PLACE_PADDING \
+                   TIE_CELL_PADDING ROUTE_REROUTE_ITERATIONS ELECTRICAL_GUIDE_SPAN ELECTRICAL_GUIDE_PITCH DIODE_CELL \
+                   ANTENNA_ITERATIONS ANTENNA_MARGIN ROUTE_ANTENNA_ITERATIONS
 
 # Slew and capacitance repair on the extracted fast round's database
 # (route_electrical.tcl): SRAM output nets routed again on their own, other
