@@ -52,6 +52,10 @@ T01 and the kit's KLayout deck from R01 on.
    R13    electrical stage, antenna rounds  sign-off     +0.001   0.00     +0.022   0         0      586,205 um2
    E07    ECO, lane mask at next step       ECO place    -0.88    -3.06    n/a      n/a       n/a    284 cells added
    T14    guides, twin drivers, timing      routed rep.  -0.02    -0.02    -0.06    n/a       n/a    not recorded
+   T15    own guides kept, stage order      routed rep.  +0.10    0.00     +0.05    n/a       n/a    not recorded
+   R14    T15a's chain, sign-off            sign-off     +0.134   0.00     +0.053   0         0      not recorded
+   R15    clean rebuild, T15e's chain       sign-off     -0.083   -0.160   +0.040   0         0      586,170 um2
+   T16    closing stage on R15's stages     routed rep.  +0.15    0.00     n/a      n/a       n/a    not recorded
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
@@ -92,3 +96,12 @@ database, at 4 threads, without its route (E07 record). T14's are trial
 T14j's own reading (the kit's extraction at ss and ff, one corner a
 session, flow SDC); the other trials are in the T14 record, section 3. T14
 has no sign-off run, and ``signoff.csv`` still holds R13c's figures.
+T15's figures are trial T15e's own reading (the same extraction); the
+other trials are in the T15 record, section 2. R14's are its sign-off
+command's, at ``804a819`` on T15a's stages; it was cut off in its ECO step,
+``signoff.csv`` was not renewed from it, and its excerpt was lost with the
+machine (T15 record, section 3).
+R15 is ``RECORD=1 make signoff`` at ``9487064`` from an empty build
+folder; it fails slack and electrical (T15 record, section 4), and
+``runs/r15_signoff_excerpt.txt`` holds its lines. T16's figures are its
+closing stage's own reading at ss after repair (T15 record, section 5).

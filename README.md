@@ -9,29 +9,26 @@ transmit-receive pairs. It is one flat block, `nakusp_tfm`, in sky130hd at
 on an L-shaped outline whose lower-right quarter is left to the receive
 front-end.
 
-<img src="runs/routed.png" width="480" alt="Routed layout of run R13b">
+<img src="runs/routed.png" width="480" alt="Routed layout of run R15">
 
-The block is routed to GDS but **not signed off**. The closing run, R13c
-(`RECORD=1 make signoff` in a clean clone of commit `79e9165`, whose build
-folder held the stages and views of run R13b, so that no layout stage ran
-again), gives SIGNOFF OPEN: 27 of its checks pass, slack, clocks, antenna,
-DRC and LVS among them, and electrical is open on slew and capacitance,
-each miss with its figure and cause in `signoff/pending`. R13b ran the flow
-from the electrical stage on at commit `6b301bf` (R13 record): that stage,
-after the fast-corner round, routes SRAM read outputs again on their own
-and buffers long data nets, each without its antenna diodes, and the
-antenna stage's second round routes the nets left again bare. Against R12b
-this took slew misses from 283 pins to 99, capacitance misses from 83 to
-19 and antenna nets from 10 to 0; setup is met by 1 ps. R13c printed
-`make signoff: 9 passed, 4 failed in 48 min`: the nine base steps (layout,
-views, picture, sign-off, floorplan, clock, SRAM-pin, scan and reset
-checks) passed, and the four zone-width ECO steps failed. After R13c, trials T14a to T14j
-(T14 record) took the capacitance misses to none by routing the SRAM read
-outputs on guides of their own, and the clock-net slew misses to none by
-splitting those nets among twin drivers, but no trial kept setup, hold and
-antennas met at the same time, so these steps are left off in the default
-settings (the T14 record, section 2, gives them) and R13c stays the
-closing run. The RTL is
+The block is routed to GDS but **not signed off**. The last complete
+closing run, R15 (`RECORD=1 make signoff` in a clean clone of commit
+`9487064` with an empty build folder, every stage from synthesis on),
+gives SIGNOFF FAIL: 26 of its checks pass, antenna, DRC, LVS, clocks and
+capacitance among them, and two fail. Slack misses setup at ss by
+0.083 ns on two endpoints (`u_acq_fifo.rd_gray[3]` to
+`u_coherence_unit.sign_csb0[0]`), and electrical has 23 pins over the
+0.75 ns slew limit at ss on two nets whose drivers the last antenna stage
+loaded with diodes (worst 0.827 ns); the check also asked for the
+capacitance row of `signoff/pending` to go, since no capacitance limit is
+missed any more. A closing stage on the routed database, added after R15
+(`route_closing`: drivers sized up for slew, setup repaired by sizing and
+pin swaps alone, the changed cells' nets routed again), read setup
++0.15 ns and no slew pin in trial T16 on R15's stages (own extraction);
+its sign-off run R16 is given in the T15 record, section 6. Against R13c,
+the previous closing run, R15 took slew misses from 99 pins to 23 and
+capacitance misses from 19 to none, with antennas, hold, port skew and
+clock slew still met (T15 record). The RTL is
 frozen at commit `d55b527` with a die of 3833.64 x 2556.80 um (7,351,388 um2
 over the L). The zone-width revision exists as patches, a bench and an ECO
 stage whose patch passes equivalence; no routed ECO database exists. Its
@@ -44,33 +41,33 @@ estimates on R13c's database), against 4.18 ns before.
 
 ## Targets and results
 
-The figures come from sign-off run R13c (records in `runs/`), at the slow
+The figures come from sign-off run R15 (records in `runs/`), at the slow
 corner (ss, 1.60 V, 100 C) for setup and at every corner for hold, with
 extracted parasitics (maximum RC at ss, minimum at ff, nominal at tt) and 5%
 OCV, unless stated otherwise.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Core clock 80 MHz at ss with OCV, 375 ps setup uncertainty | met: func WNS +0.001 ns, TNS 0, worst `u_acq_fifo.rd_gray[3]` to `u_ingest.transmit[3]`; shift WNS +2.00 ns | R13c |
-| Hold met at every corner, 50 ps uncertainty | met in both modes: +0.022 ns at ff, +0.033 ns at tt, +0.196 ns at ss; removal met at every corner | R13c |
-| AXI4-Lite clock 40 MHz, divided, synchronous | `cfg_clk` from the divider's gate, forwarded on `s_axil_aclk`; its registers' mean 4.702 ns at ss, port registers within 0.044 ns of it | R13c |
-| Acquisition clock 40 MHz, asynchronous | Gray-pointer FIFO; crossings pass | R13c |
-| Port delays 8.75 ns (acq), 6.8 ns (image), 11.25 ns (AXI4-Lite) | in the SDC of both modes; every switching port buffered; port skew met: worst 0.437 ns over the clocks (sign-off's figure, `acq_clk`, at most 0.75), `core_clk` port registers within 0.414 ns of the mean of all `core_clk` registers (4.817 ns) at ss, at most 0.5; late image FIFO outputs moved onto taps higher in their branch by the touch-up stage | R13c |
-| Modes func and shift at 25 MHz | both timed at three corners | R13c |
+| Core clock 80 MHz at ss with OCV, 375 ps setup uncertainty | **missed**: func WNS -0.083 ns, TNS -0.160 ns on 2 of 19,043 endpoints, worst `u_acq_fifo.rd_gray[3]` to `u_coherence_unit.sign_csb0[0]`; shift WNS +1.99 ns; met at tt (+2.58 ns) and ff | R15 |
+| Hold met at every corner, 50 ps uncertainty | met in both modes: +0.040 ns at ff, +0.093 ns at tt, +0.315 ns at ss; removal +0.064 ns at ff, +0.101 ns at tt, +0.317 ns at ss | R15 |
+| AXI4-Lite clock 40 MHz, divided, synchronous | `cfg_clk` from the divider's gate, forwarded on `s_axil_aclk`; its registers' mean 4.726 ns at ss, port registers within 0.045 ns of it | R15 |
+| Acquisition clock 40 MHz, asynchronous | Gray-pointer FIFO; crossings pass | R15 |
+| Port delays 8.75 ns (acq), 6.8 ns (image), 11.25 ns (AXI4-Lite) | in the SDC of both modes; every switching port buffered; port skew met at ss: `core_clk` 0.372 ns (at most 0.5) about the mean of all its registers (4.833 ns), `acq_clk` 0.365 ns (at most 0.75), `cfg_clk` 0.045 ns | R15 |
+| Modes func and shift at 25 MHz | both timed at three corners | R15 |
 | Full scan, clock gating | 8,121 scan flops in eight chains of one domain each; 62 test-enabled clock gates; scan shift simulation passes on the routed netlist | R13c |
-| Clock trees (specification, section 2.3) | own recursive-bisection trees, clock gates at the centre of their registers, port-register taps on the routed database; clock-pin slew 149.3 ps at tt (at most 150), met; core_clk mean 4.817 ns at ss, clock skew 1.588 ns (sign-off's figures), acq_clk mean 2.814 ns | R13c |
+| Clock trees (specification, section 2.3) | own recursive-bisection trees, clock gates at the centre of their registers, port-register taps on the routed database, clock nets over the slew limit split among twin drivers; clock-pin slew 143.6 ps at tt (at most 150), met; core_clk mean 4.833 ns at ss, clock skew 1.644 ns (sign-off's figures), acq_clk mean 2.706 ns | R15 |
 | L outline, bounding box 3:2, notch lower right, 45% start | die 3833.64 x 2556.80 um, 7,351,388 um2 over the L; 44.94% at floorplan | P06 |
-| Pins: acquisition on notch edges, image left, AXI4-Lite and clocks top | floorplan check passes | R13c |
-| Signals on met1 to met4, grid on met4 and met5 | routing check passes, 0 router violations, 3,861 mm of wire | R13c |
-| Slew, capacitance, antennas | antennas met (0 nets); slew and capacitance **missed**: 99 pins over 0.75 ns at ss (worst 1.182 ns; 79 on five clock-tree nets), none at tt and ff; 19 capacitance misses at every corner (worst 138.9 fF on `sign_bank_3` `dout1[15]` at ss, against 27.56 fF; SRAM read outputs routed around the crowded rows above the macros) | R13c |
-| Static IR drop within 3% per rail, 6 mW per SRAM | 1.84% worst rail (33.1 mV); every supply pin connected | R13c |
-| DRC and LVS | kit's KLayout deck: 0 markers; LVS with Magic: clean (SRAMs as the kit's black boxes) | R13c |
-| Power, sustained workload | 138.6 mW at tt | R13c |
-| Amplitude pass 4 cycles per pixel per transmit (at most 6144) | 6144 cycles | R13c |
-| Coherence pass 4 cycles per pixel without refetches (at most 98,304 lane-cycles) | (7069 - 925) x 16 = 98,304 | R13c |
-| Every output beat on the base RTL's cycle | RTL and both netlists match the trace in the gate simulations | R13c |
-| Bench, coverage, mutants | 12 of 12 runs; coverage and mutant bars pass; survivors listed in B01 and R01 | R13c |
-| About 36,000 cells | 37,636 synthesized, 35,528 logic cells after layout, 60,146 placed cells in all; 586,205 um2 of cells placed | R13c |
+| Pins: acquisition on notch edges, image left, AXI4-Lite and clocks top | floorplan check passes | R15 |
+| Signals on met1 to met4, grid on met4 and met5 | routing check passes, 0 router violations, 3,851 mm of wire | R15 |
+| Slew, capacitance, antennas | antennas met (0 nets); capacitance met at every corner (worst 11.02 fF at tt on `sign_bank_3` `dout0[0]`, against 27.56 fF); slew **missed**: 23 pins over 0.75 ns at ss on two nets loaded by the last antenna stage's diodes (worst 0.827 ns on `place31807`, a `buf_2` with 16 diodes), none at tt and ff | R15 |
+| Static IR drop within 3% per rail, 6 mW per SRAM | 1.84% worst rail (33.2 mV, VSS at `delay_table`); every supply pin connected | R15 |
+| DRC and LVS | kit's KLayout deck: 0 markers; LVS with Magic: clean (SRAMs as the kit's black boxes) | R15 |
+| Power, sustained workload | 138.78 mW at tt | R15 |
+| Amplitude pass 4 cycles per pixel per transmit (at most 6144) | 6144 cycles | R15 |
+| Coherence pass 4 cycles per pixel without refetches (at most 98,304 lane-cycles) | (7069 - 925) x 16 = 98,304 | R15 |
+| Every output beat on the base RTL's cycle | RTL and both netlists match the trace in the gate simulations | R15 |
+| Bench, coverage, mutants | 12 of 12 runs; coverage and mutant bars pass; survivors listed in B01 and R01 | R15 |
+| About 36,000 cells | 37,636 synthesized, 35,528 logic cells after layout; 586,170 um2 of cells placed | R15 |
 
 ## Building
 
@@ -88,7 +85,7 @@ holds every result and is made afresh by the commands below.
 | `make floorplan` | floorplan, macros, pins, taps and power grid |
 | `make place` | through detailed placement, with `build/nakusp_tfm/reports/place.txt` |
 | `make cts`, `make global-route`, `make route` | clock trees and fast-corner hold repair, global route with antenna repair, detailed route |
-| `make final` | setup, slew and hold repair on the routed database at the slow corner (`route_setup`), a touch-up that moves late port registers onto taps higher in their clock branch and repairs setup and hold at ss with an incremental route of the changed nets (`route_touchup`), hold at the fast corner (`route_hold`), a slew and capacitance stage on extracted parasitics that routes SRAM read outputs again and buffers long data nets by length, each without its antenna diodes, and with the T14 settings splits the loads of a clock net over the limit among twins of its driver and routes short nets on guides of their own (`route_electrical`), a last antenna stage in sessions of its own, whose second round routes the nets left again bare (`route_antennas`), with `TIMING_STAGE=1` a last setup and hold repair at ss and hold repair at ff on extracted parasitics (`route_timing`), fill cells, and the GDS (`build/nakusp_tfm/nakusp_tfm.gds`); `HOLD_INPUT=route_setup` leaves the touch-up out, `FINAL_INPUT=route_setup` skips the touch-up and every stage after the slow-corner round, `FINAL_INPUT=detail_route` every routed round; after each repair the rounds route the whole block again (`ROUTE_REPAIR_SCOPE=all`, or `changed` for the repaired nets only) |
+| `make final` | setup, slew and hold repair on the routed database at the slow corner (`route_setup`), a touch-up that moves late port registers onto taps higher in their clock branch and repairs setup and hold at ss with an incremental route of the changed nets (`route_touchup`), hold at the fast corner (`route_hold`), a slew and capacitance stage on extracted parasitics in up to three rounds that routes SRAM read outputs again on guides of their own, splits the loads of a clock net over the limit among twins of its driver, buffers long data nets by length and routes detoured ones again (`route_electrical`), a last setup and hold repair at ss and hold repair at ff on extracted parasitics (`route_timing`, `TIMING_STAGE=1`), the antenna stage in sessions of its own, whose later rounds route the nets left again bare (`route_antennas`, up to `ANTENNA_ROUNDS=4`), a closing stage that sizes up drivers over the slew limit and repairs setup by sizing and pin swaps alone (`route_closing`, `CLOSING_STAGE=1`), fill cells, and the GDS (`build/nakusp_tfm/nakusp_tfm.gds`); `HOLD_INPUT=route_setup` leaves the touch-up out, `FINAL_INPUT=route_setup` skips the touch-up and every stage after the slow-corner round, `FINAL_INPUT=detail_route` every routed round; after each repair the rounds route the whole block again (`ROUTE_REPAIR_SCOPE=all`, or `changed` for the repaired nets only) |
 | `make views` | LEF abstract, Liberty at ss and ff, netlist, SPEF at ss, ff and tt (maximum, minimum and nominal RC), and SDC in `build/nakusp_tfm/views/` |
 | `make clock-report CLOCK_STAGE=final` | insertion delay and skew by sink group, one corner a session |
 | `make check-floorplan` | holds a placed or routed database (`PLACED_DB=`) to the floorplan and scan targets |
@@ -103,8 +100,8 @@ Makefile), because the placer and the repairs give other results at another
 count. Run R01 was synthesized with 4 and laid out with 8, so it does not
 repeat exactly from a clean checkout. `make ci` runs the sign-off checks
 beside the flow to the placed database; `.ci/run` in a clean clone of commit
-`7920540` with an empty HOME printed `CI: 6 passed, 0 failed` in 22.2 min
-alone (26.0 min at `6b301bf` at low priority beside R13b's sign-off step, 29.7 min at `19567f7` beside
+`9487064` with an empty HOME printed `CI: 6 passed, 0 failed` in 25.0 min
+at low priority beside R15's layout step (22.2 min alone at `7920540`, 26.0 min at `6b301bf` at low priority beside R13b's sign-off step, 29.7 min at `19567f7` beside
 R12b's ECO route, 28.1 min at
 `1afb070` beside R12's fast-corner round, 29.9 min at `ec435ba`, about 23 min alone at
 `38eeced`, 33 min at R01). The zone-width revision and the
@@ -124,17 +121,17 @@ Closed: the specification, interface and integration documents, the
 reference model, the RTL at 16 lanes (frozen at `d55b527`), the
 self-checking bench (12 runs), the coverage and mutant bars, the
 constraints of both modes, and a flow from synthesis to GDS with the
-hand-off views. In sign-off run R13c, design, bench, coverage, mutants,
+hand-off views. In sign-off run R15, design, bench, coverage, mutants,
 gate simulation, size, equivalence, RTL, structure, crossings, placement,
 macros, grid, routing, antenna, power, IR, DRC, LVS, corners, parasitics,
-slack, clocks, SDC, constraints, exceptions and goals pass. Lock is not
-applicable there, since the run's clone has no locked copy beside it to
-compare with; `signoff run --only lock` in the working checkout at
-`79e9165` passes (2 of 2 items). On R13b's routed netlist the eight scan chains shift every
-bit, the four-state reset simulation leaves no control output unknown,
-and the floorplan check passes.
+clocks, SDC, constraints, exceptions and goals pass; slack and electrical
+fail. Lock is not applicable there, since the run's clone has no locked
+copy beside it to compare with. On R13b's routed netlist the eight scan
+chains shift every bit, the four-state reset simulation leaves no control
+output unknown, and the floorplan check passes; on R15's, the floorplan
+check passes.
 
-Since R01 (records C02 to C05, R02 to R13, T14, E01 to E07):
+Since R01 (records C02 to C05, R02 to R13, T14, T15, E01 to E07):
 
 - The clock trees are built by the flow's own script: recursive bisection
   of the sinks, buffered levels chosen by net load, each clock gate fed as
@@ -173,22 +170,30 @@ Since R01 (records C02 to C05, R02 to R13, T14, E01 to E07):
   whose patch of 291 cells passes sign-off's equivalence and frozen checks
   on R01's database and is placed by its nets (E04).
 
-Open, each sign-off miss with its figure in `signoff/pending`:
+Open (each sign-off miss of the closing run has its figure in `signoff/pending`):
 
-- T14 (T14 record): SRAM read outputs routed by the detailed router alone
-  on one guide of the gcells that hold their pins take 16 to 27 um of wire
-  (270 to 760 um from the global route), which clears every capacitance
-  miss; clock nets over the slew limit split among twins of their driver
-  (at most 8 loads each) clear the clock-net slew misses. Behind these
-  edits the antenna stage's first round held at 4 to 6 router markers,
-  and the twins moved clock arrivals by up to 0.1 ns; the timing stage
-  that repairs them fell back when its own router run left markers.
-  Trial T14j, with the antenna stage ahead of the electrical stage, read
-  setup -0.02 ns at ss, hold -0.06 ns at ff, 25 slew pins at ss, no capacitance
-  miss and 24 antenna nets (own extraction). The steps are settings of the flow, off by
-  default, and no clean-checkout closing run was made of them.
+- T15 and R15 (T15 record): the procedure that routes short nets on
+  guides of their own had cleared every other net's guides (85 of 55,557
+  nets kept any), so that each later router run held at 5 to 11 markers;
+  it now edits its own nets' guides alone. With that, the T14 steps
+  became the defaults: SRAM read outputs on their own guides, clock nets
+  over the slew limit split among twins of their driver, violating data
+  nets routed again on their own guides, a timing stage on extracted
+  parasitics, and the antenna stage last, in up to four rounds. R15
+  rebuilt the block from an empty build folder with them: capacitance
+  misses 19 to none and slew misses 99 to 23 against R13c, antennas, hold,
+  port skew and clock slew met, and setup -0.083 ns at ss, because the
+  antenna stage's diodes, last, load two nets and the path to
+  `sign_csb0[0]` after the timing stage had read +0.10 ns. The closing
+  stage (`route_closing`) sizes up drivers and repairs setup by sizing and
+  pin swaps alone on that database; on R15's stages (T16) it read setup
+  +0.15 ns and no slew pin, with four cells changed and no router
+  violation or antenna net. R16 signs it off (T15 record, section 6).
+- R14 (T15 record, section 3), on T15a's stages, failed antenna on two
+  nets and missed 5 slew pins and one capacitance pin; its excerpt was
+  lost with the machine it ran on.
 
-- R13c's misses (R13 record, sections 3 and 5): 99 slew misses at ss (tt
+- R13c's misses, before T15 (R13 record, sections 3 and 5): 99 slew misses at ss (tt
   and ff met), 79 of them on five clock-tree nets whose `clkbuf_16`
   drivers carry 2 mm or more of wire (0.78 to 0.95 ns), the rest on
   detoured or weakly driven data nets; 19 capacitance misses on SRAM read
