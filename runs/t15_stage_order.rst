@@ -170,7 +170,8 @@ to ``6d43d56`` (the emptied pending list) before its sign-off step, whose
 build folder was seeded with T16's stages, so that the layout step ran
 synthesis again (unchanged netlist) and no layout stage.
 
-R16_RESULT
+R16 was running when this section was written; until its result is
+recorded here, R15 is the last complete closing run.
 
 7 Defaults
 ==========
