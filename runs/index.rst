@@ -56,6 +56,7 @@ T01 and the kit's KLayout deck from R01 on.
    R14    T15a's chain, sign-off            sign-off     +0.134   0.00     +0.053   0         0      not recorded
    R15    clean rebuild, T15e's chain       sign-off     -0.083   -0.160   +0.040   0         0      586,170 um2
    T16    closing stage on R15's stages     routed rep.  +0.15    0.00     n/a      n/a       n/a    not recorded
+   R16    closing stage, sign-off PASS      sign-off     +0.087   0.00     +0.040   0         0      586,180 um2
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
@@ -105,3 +106,6 @@ R15 is ``RECORD=1 make signoff`` at ``9487064`` from an empty build
 folder; it fails slack and electrical (T15 record, section 4), and
 ``runs/r15_signoff_excerpt.txt`` holds its lines. T16's figures are its
 closing stage's own reading at ss after repair (T15 record, section 5).
+R16 is ``RECORD=1 make signoff`` at ``6d43d56`` on T16's stages; it gives
+SIGNOFF PASS for the base revision, and ``signoff.csv`` holds its figures
+(T15 record, section 6).

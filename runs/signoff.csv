@@ -4,20 +4,20 @@ nakusp_tfm,bench_coherence_cycles,7069
 nakusp_tfm,bench_coherence_refetches,925
 nakusp_tfm,bench_frame_cycles,122127
 nakusp_tfm,bench_lanes,16
-nakusp_tfm,cell_area_um2,586170
+nakusp_tfm,cell_area_um2,586180
 nakusp_tfm,coherence_fetch_lane_cycles,98304
 nakusp_tfm,core_area_um2,9.66712e+06
 nakusp_tfm,die_area_um2,9.80185e+06
 nakusp_tfm,excepted_endpoints,642
 nakusp_tfm,exceptions,13
-nakusp_tfm,hold_slack_ns,0.040138
+nakusp_tfm,hold_slack_ns,0.040137
 nakusp_tfm,max_delays_ns,12.5
 nakusp_tfm,period_ns,12.5
-nakusp_tfm,power_mw,138.78
-nakusp_tfm,setup_slack_ns,-0.08284
+nakusp_tfm,power_mw,138.778
+nakusp_tfm,setup_slack_ns,0.087331
 nakusp_tfm,synth_cells,37636
 nakusp_tfm,timed_endpoints,38704
-nakusp_tfm,wire_length_um,3.8512e+06
+nakusp_tfm,wire_length_um,3.85119e+06
 nakusp_tfm_eco,bench_amplitude_cycles,6144
 nakusp_tfm_eco,bench_coherence_cycles,7069
 nakusp_tfm_eco,bench_coherence_refetches,925

@@ -170,8 +170,38 @@ to ``6d43d56`` (the emptied pending list) before its sign-off step, whose
 build folder was seeded with T16's stages, so that the layout step ran
 synthesis again (unchanged netlist) and no layout stage.
 
-R16 was running when this section was written; until its result is
-recorded here, R15 is the last complete closing run.
+Its ``signoff run`` (``runs/r16_signoff_excerpt.txt``) printed SIGNOFF
+PASS for ``nakusp_tfm``: 28 checks passed, and lock, frozen, rebuilt,
+levels, faults and record were not applicable. The figures:
+
+.. table::
+
+   ==================================  ==========================  ==========================
+   Figure                              R15                         R16
+   ==================================  ==========================  ==========================
+   Setup at ss, func                   -0.083 ns, TNS -0.160 ns    +0.087 ns, TNS 0
+   Setup at ss, shift                  +1.99 ns                    +2.21 ns
+   Hold at ff, tt, ss (both modes)     +0.040, +0.093, +0.315 ns   +0.040, +0.094, +0.315 ns
+   Slew pins over 0.75 ns at ss        23 (worst 0.827 ns)         0 (worst 0.597 ns)
+   Capacitance pins over               0                           0
+   Antenna nets                        0                           0
+   Port skew at ss, core_clk           0.372 ns                    0.372 ns
+   Clock-pin slew at tt                143.6 ps                    143.6 ps
+   IR drop, worst rail                 1.84 %                      1.84 %
+   Power at tt                         138.78 mW                   138.78 mW
+   Cell area                           586,170 um2                 586,180 um2
+   DRC markers, LVS                    0, clean                    0, clean
+   ==================================  ==========================  ==========================
+
+The worst setup path is now ``u_acq_fifo.rd_gray[3]`` to
+``u_ingest.transmit[3]``, as in R13c. The own checks after it passed:
+floorplan, clock groups (``runs/r16_clock_groups.txt``), the SRAM pin
+report (three pin groups over the own 0.15 ns target on the typical view,
+``tx_bank_0`` ``addr1`` 0.517 ns, ``tx_bank_1`` ``addr1`` 0.212 ns and
+``wmask0`` 0.597 ns, as since R05), the scan shift simulation and the
+four-state reset simulation. The sign-off step took 2,543 s. The ECO steps
+of the same ``make signoff`` were still running when this record was
+written; R16's closing line is not recorded.
 
 7 Defaults
 ==========
@@ -188,6 +218,9 @@ The flow's defaults are R16's chain: ``route_hold``, ``route_electrical``
 
 - The capture path of ``sign_csb0[0]`` runs through a clock-net twin of
   the electrical stage, and every stage after the timing stage moves its
-  slack; it is the block's worst setup path in R13c, R14, R15 and T16.
+  slack; it was the worst setup path in R15.
+- R16's database was not rebuilt from an empty build folder at its own
+  commit; R15 was, at ``9487064``, and R16 added only the closing stage
+  on its stages.
 - The closing stage sizes drivers only; a net over the slew limit whose
   driver family has no larger cell stays over, and is named in its log.

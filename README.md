@@ -9,26 +9,25 @@ transmit-receive pairs. It is one flat block, `nakusp_tfm`, in sky130hd at
 on an L-shaped outline whose lower-right quarter is left to the receive
 front-end.
 
-<img src="runs/routed.png" width="480" alt="Routed layout of run R15">
+<img src="runs/routed.png" width="480" alt="Routed layout of run R16">
 
-The block is routed to GDS but **not signed off**. The last complete
-closing run, R15 (`RECORD=1 make signoff` in a clean clone of commit
-`9487064` with an empty build folder, every stage from synthesis on),
-gives SIGNOFF FAIL: 26 of its checks pass, antenna, DRC, LVS, clocks and
-capacitance among them, and two fail. Slack misses setup at ss by
-0.083 ns on two endpoints (`u_acq_fifo.rd_gray[3]` to
-`u_coherence_unit.sign_csb0[0]`), and electrical has 23 pins over the
-0.75 ns slew limit at ss on two nets whose drivers the last antenna stage
-loaded with diodes (worst 0.827 ns); the check also asked for the
-capacitance row of `signoff/pending` to go, since no capacitance limit is
-missed any more. A closing stage on the routed database, added after R15
-(`route_closing`: drivers sized up for slew, setup repaired by sizing and
-pin swaps alone, the changed cells' nets routed again), read setup
-+0.15 ns and no slew pin in trial T16 on R15's stages (own extraction);
-its sign-off run R16 is given in the T15 record, section 6. Against R13c,
-the previous closing run, R15 took slew misses from 99 pins to 23 and
-capacitance misses from 19 to none, with antennas, hold, port skew and
-clock slew still met (T15 record). The RTL is
+The base revision is **signed off**: the closing run R16 gives SIGNOFF PASS
+for `nakusp_tfm` (28 checks passed; lock, frozen, rebuilt, levels, faults
+and record not applicable), and the project's own checks on its routed
+database pass (floorplan, clock groups, SRAM pin report, scan shift
+simulation, four-state reset). R16 is `RECORD=1 make signoff` in a clean
+clone of commit `4bd7cab`, brought to `6d43d56` (the emptied pending
+list) before its sign-off step; its build folder held the stages of trial
+T16, which are those of R15, a rebuild from an empty build folder at
+`9487064`, with the new closing stage (`route_closing`) on top. The layout
+scripts of `6d43d56` are those of `4bd7cab`, so no layout stage ran again.
+A rebuild of every stage from an empty folder at `6d43d56` was not run
+(about 4.2 hours for the layout step in R15). Against R13c, the previous
+closing run, the T15 steps and the closing stage took slew misses from 99
+pins to none, capacitance misses from 19 to none, and setup at ss from
++0.001 to +0.087 ns (T15 record). The zone-width ECO revision is **not
+signed off** (below).
+The RTL is
 frozen at commit `d55b527` with a die of 3833.64 x 2556.80 um (7,351,388 um2
 over the L). The zone-width revision exists as patches, a bench and an ECO
 stage whose patch passes equivalence; no routed ECO database exists. Its
@@ -41,33 +40,33 @@ estimates on R13c's database), against 4.18 ns before.
 
 ## Targets and results
 
-The figures come from sign-off run R15 (records in `runs/`), at the slow
+The figures come from sign-off run R16 (records in `runs/`), at the slow
 corner (ss, 1.60 V, 100 C) for setup and at every corner for hold, with
 extracted parasitics (maximum RC at ss, minimum at ff, nominal at tt) and 5%
 OCV, unless stated otherwise.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Core clock 80 MHz at ss with OCV, 375 ps setup uncertainty | **missed**: func WNS -0.083 ns, TNS -0.160 ns on 2 of 19,043 endpoints, worst `u_acq_fifo.rd_gray[3]` to `u_coherence_unit.sign_csb0[0]`; shift WNS +1.99 ns; met at tt (+2.58 ns) and ff | R15 |
-| Hold met at every corner, 50 ps uncertainty | met in both modes: +0.040 ns at ff, +0.093 ns at tt, +0.315 ns at ss; removal +0.064 ns at ff, +0.101 ns at tt, +0.317 ns at ss | R15 |
-| AXI4-Lite clock 40 MHz, divided, synchronous | `cfg_clk` from the divider's gate, forwarded on `s_axil_aclk`; its registers' mean 4.726 ns at ss, port registers within 0.045 ns of it | R15 |
-| Acquisition clock 40 MHz, asynchronous | Gray-pointer FIFO; crossings pass | R15 |
-| Port delays 8.75 ns (acq), 6.8 ns (image), 11.25 ns (AXI4-Lite) | in the SDC of both modes; every switching port buffered; port skew met at ss: `core_clk` 0.372 ns (at most 0.5) about the mean of all its registers (4.833 ns), `acq_clk` 0.365 ns (at most 0.75), `cfg_clk` 0.045 ns | R15 |
-| Modes func and shift at 25 MHz | both timed at three corners | R15 |
-| Full scan, clock gating | 8,121 scan flops in eight chains of one domain each; 62 test-enabled clock gates; scan shift simulation passes on the routed netlist | R13c |
-| Clock trees (specification, section 2.3) | own recursive-bisection trees, clock gates at the centre of their registers, port-register taps on the routed database, clock nets over the slew limit split among twin drivers; clock-pin slew 143.6 ps at tt (at most 150), met; core_clk mean 4.833 ns at ss, clock skew 1.644 ns (sign-off's figures), acq_clk mean 2.706 ns | R15 |
+| Core clock 80 MHz at ss with OCV, 375 ps setup uncertainty | met: func WNS +0.087 ns, TNS 0, worst `u_acq_fifo.rd_gray[3]` to `u_ingest.transmit[3]`; shift WNS +2.21 ns | R16 |
+| Hold met at every corner, 50 ps uncertainty | met in both modes: +0.040 ns at ff, +0.094 ns at tt, +0.315 ns at ss; removal +0.064 ns at ff, +0.101 ns at tt, +0.316 ns at ss | R16 |
+| AXI4-Lite clock 40 MHz, divided, synchronous | `cfg_clk` from the divider's gate, forwarded on `s_axil_aclk`; its registers' mean 4.726 ns at ss, port registers within 0.045 ns of it | R16 |
+| Acquisition clock 40 MHz, asynchronous | Gray-pointer FIFO; crossings pass | R16 |
+| Port delays 8.75 ns (acq), 6.8 ns (image), 11.25 ns (AXI4-Lite) | in the SDC of both modes; every switching port buffered; port skew met at ss: `core_clk` 0.372 ns (at most 0.5) about the mean of all its registers (4.833 ns), `acq_clk` 0.365 ns (at most 0.75), `cfg_clk` 0.045 ns | R16 |
+| Modes func and shift at 25 MHz | both timed at three corners | R16 |
+| Full scan, clock gating | 8,121 scan flops in eight chains of one domain each; 62 test-enabled clock gates; scan shift simulation passes on the routed netlist | R16 |
+| Clock trees (specification, section 2.3) | own recursive-bisection trees, clock gates at the centre of their registers, port-register taps on the routed database, clock nets over the slew limit split among twin drivers; clock-pin slew 143.6 ps at tt (at most 150), met; core_clk mean 4.833 ns at ss, clock skew 1.636 ns (sign-off's figures), acq_clk mean 2.706 ns; own clock-group report in `runs/r16_clock_groups.txt` | R16 |
 | L outline, bounding box 3:2, notch lower right, 45% start | die 3833.64 x 2556.80 um, 7,351,388 um2 over the L; 44.94% at floorplan | P06 |
-| Pins: acquisition on notch edges, image left, AXI4-Lite and clocks top | floorplan check passes | R15 |
-| Signals on met1 to met4, grid on met4 and met5 | routing check passes, 0 router violations, 3,851 mm of wire | R15 |
-| Slew, capacitance, antennas | antennas met (0 nets); capacitance met at every corner (worst 11.02 fF at tt on `sign_bank_3` `dout0[0]`, against 27.56 fF); slew **missed**: 23 pins over 0.75 ns at ss on two nets loaded by the last antenna stage's diodes (worst 0.827 ns on `place31807`, a `buf_2` with 16 diodes), none at tt and ff | R15 |
-| Static IR drop within 3% per rail, 6 mW per SRAM | 1.84% worst rail (33.2 mV, VSS at `delay_table`); every supply pin connected | R15 |
-| DRC and LVS | kit's KLayout deck: 0 markers; LVS with Magic: clean (SRAMs as the kit's black boxes) | R15 |
-| Power, sustained workload | 138.78 mW at tt | R15 |
-| Amplitude pass 4 cycles per pixel per transmit (at most 6144) | 6144 cycles | R15 |
-| Coherence pass 4 cycles per pixel without refetches (at most 98,304 lane-cycles) | (7069 - 925) x 16 = 98,304 | R15 |
-| Every output beat on the base RTL's cycle | RTL and both netlists match the trace in the gate simulations | R15 |
-| Bench, coverage, mutants | 12 of 12 runs; coverage and mutant bars pass; survivors listed in B01 and R01 | R15 |
-| About 36,000 cells | 37,636 synthesized, 35,528 logic cells after layout; 586,170 um2 of cells placed | R15 |
+| Pins: acquisition on notch edges, image left, AXI4-Lite and clocks top | floorplan check passes | R16 |
+| Signals on met1 to met4, grid on met4 and met5 | routing check passes, 0 router violations, 0 opens of 55,579 nets, 3,851 mm of wire | R16 |
+| Slew, capacitance, antennas | met at every corner in both modes: 0 antenna nets; slew worst 0.597 ns at ss (`tx_bank_1` `wmask0[1]`, at most 0.75); capacitance worst 11.02 fF at tt on `sign_bank_3` `dout0[0]` (at most 27.56) | R16 |
+| Static IR drop within 3% per rail, 6 mW per SRAM | 1.84% worst rail (33.2 mV, VSS at `delay_table`); every supply pin connected | R16 |
+| DRC and LVS | kit's KLayout deck: 0 markers; LVS with Magic: clean (SRAMs as the kit's black boxes) | R16 |
+| Power, sustained workload | 138.78 mW at tt | R16 |
+| Amplitude pass 4 cycles per pixel per transmit (at most 6144) | 6144 cycles | R16 |
+| Coherence pass 4 cycles per pixel without refetches (at most 98,304 lane-cycles) | (7069 - 925) x 16 = 98,304 | R16 |
+| Every output beat on the base RTL's cycle | RTL and both netlists match the trace in the gate simulations | R16 |
+| Bench, coverage, mutants | 12 of 12 runs; coverage and mutant bars pass; survivors listed in B01 and R01 | R16 |
+| About 36,000 cells | 37,636 synthesized, 35,528 logic cells after layout; 586,180 um2 of cells placed | R16 |
 
 ## Building
 
@@ -121,15 +120,14 @@ Closed: the specification, interface and integration documents, the
 reference model, the RTL at 16 lanes (frozen at `d55b527`), the
 self-checking bench (12 runs), the coverage and mutant bars, the
 constraints of both modes, and a flow from synthesis to GDS with the
-hand-off views. In sign-off run R15, design, bench, coverage, mutants,
+hand-off views. In sign-off run R16, design, bench, coverage, mutants,
 gate simulation, size, equivalence, RTL, structure, crossings, placement,
 macros, grid, routing, antenna, power, IR, DRC, LVS, corners, parasitics,
-clocks, SDC, constraints, exceptions and goals pass; slack and electrical
-fail. Lock is not applicable there, since the run's clone has no locked
-copy beside it to compare with. On R13b's routed netlist the eight scan
-chains shift every bit, the four-state reset simulation leaves no control
-output unknown, and the floorplan check passes; on R15's, the floorplan
-check passes.
+slack, clocks, electrical, SDC, constraints, exceptions and goals pass.
+Lock is not applicable there, since the run's clone has no locked copy
+beside it to compare with. On R16's routed netlist the eight scan chains
+shift every bit, the four-state reset simulation leaves no control output
+unknown, and the floorplan check passes.
 
 Since R01 (records C02 to C05, R02 to R13, T14, T15, E01 to E07):
 
@@ -170,7 +168,7 @@ Since R01 (records C02 to C05, R02 to R13, T14, T15, E01 to E07):
   whose patch of 291 cells passes sign-off's equivalence and frozen checks
   on R01's database and is placed by its nets (E04).
 
-Open (each sign-off miss of the closing run has its figure in `signoff/pending`):
+Open (the base revision has no sign-off miss, and `signoff/pending` is empty):
 
 - T15 and R15 (T15 record): the procedure that routes short nets on
   guides of their own had cleared every other net's guides (85 of 55,557
@@ -188,7 +186,8 @@ Open (each sign-off miss of the closing run has its figure in `signoff/pending`)
   stage (`route_closing`) sizes up drivers and repairs setup by sizing and
   pin swaps alone on that database; on R15's stages (T16) it read setup
   +0.15 ns and no slew pin, with four cells changed and no router
-  violation or antenna net. R16 signs it off (T15 record, section 6).
+  violation or antenna net. R16 signed it off: setup +0.087 ns at ss, no
+  slew or capacitance miss, no antenna net (T15 record, section 6).
 - R14 (T15 record, section 3), on T15a's stages, failed antenna on two
   nets and missed 5 slew pins and one capacitance pin; its excerpt was
   lost with the machine it ran on.
