@@ -50,9 +50,7 @@ $(ECO_LAYOUT_DIR)/$(DESIGN).gds: $(ECO_LAYOUT_DIR)/final.odb flow/scripts/stream
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# The base's chain is taken as built (-o): the route_timing stage's stamp
-# lists the view settings (views.mk reuses the name TIMING_SETTINGS), so
-# another VIEWS_DIR would otherwise send the base back to that stage.
+# The base's chain is taken as built (-o), as make eco has just used it.
 eco-views: $(ECO_LAYOUT_DIR)/final.odb
 	$(MAKE) -o $(ECO_START) views FINAL_DB=$(ECO_LAYOUT_DIR)/final.odb VIEWS_DIR=$(ECO_LAYOUT_DIR)/views \
 	  VIEWS_LOGS=$(ECO_LAYOUT_DIR)/logs

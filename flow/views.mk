@@ -83,9 +83,11 @@ $(SDC_VIEW): $(FINAL_DB) $(SPEF_VIEW) flow/scripts/views_sdc.tcl $(VIEW_SCRIPTS)
 $(SHIFT_VIEW): $(FINAL_DB) $(SPEF_VIEW) flow/scripts/views_sdc.tcl $(VIEW_SCRIPTS) $(VIEW_CONSTRAINTS)
 	$(call view_session,views_sdc,views_sdc_shift,SPEF_FILE=$(SPEF_VIEW) REPORT_SDC=constraints/shift.sdc)
 
-MODEL_SDC       = constraints/views.sdc
-TIMING_SETTINGS = SPEF_FILE=$(VIEWS_DIR)/$(DESIGN)__$*.spef VIEW_CORNER=$* CORNER_LIB=$(LIBERTY_DIR)/sky130_fd_sc_hd__$*.lib \
-                  MODEL_SDC=$(MODEL_SDC)
+# Named apart from the route_timing stage's TIMING_SETTINGS (flow/layout.mk),
+# whose stamp took this list while the two shared a name.
+MODEL_SDC            = constraints/views.sdc
+VIEW_TIMING_SETTINGS = SPEF_FILE=$(VIEWS_DIR)/$(DESIGN)__$*.spef VIEW_CORNER=$* CORNER_LIB=$(LIBERTY_DIR)/sky130_fd_sc_hd__$*.lib \
+                       MODEL_SDC=$(MODEL_SDC)
 
 # Every other port must carry an arc. The supplies, the test inputs (held at
 # 0 in the functional mode), the byte address bits of the word-addressed
@@ -97,7 +99,7 @@ UNTIMED_PORTS = VDD VSS scan_en test_mode s_axil_awaddr[0] s_axil_awaddr[1] \
 $(VIEWS_DIR)/$(DESIGN)__%.lib: $(FINAL_DB) $(VIEWS_DIR)/$(DESIGN)__%.spef $(LIBERTY_DIR)/sky130_fd_sc_hd__%.lib \
                                flow/scripts/views_timing.tcl scripts/check_timing_model.py \
                                $(VIEW_SCRIPTS) $(VIEW_CONSTRAINTS)
-	$(call view_session,views_timing,views_timing_$*,$(TIMING_SETTINGS))
+	$(call view_session,views_timing,views_timing_$*,$(VIEW_TIMING_SETTINGS))
 	@python3 scripts/check_timing_model.py $@ '$(UNTIMED_PORTS)' > $(VIEWS_LOGS)/views_arcs_$*.log; \
 	  status=$$?; grep -v '^note' $(VIEWS_LOGS)/views_arcs_$*.log; \
 	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
