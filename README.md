@@ -285,11 +285,12 @@ Open (the base revision has no sign-off miss; `signoff/pending` lists the zone-w
   180 lane multiplexers it exceeds the 300-cell limit, and the ECO's RTL
   would change. Routing the patched nets on guides of their own (E12, all
   519; E13, the 30 longest) did not converge. The ECO is not signed off.
-- The route_timing stage's stamp lists the view settings instead of its
-  own, because `views.mk` reuses the name `TIMING_SETTINGS`, so a change of
-  that stage's margins would not rerun it. `make eco-views` takes the
-  base's chain as built to stay clear of it; the rename reruns the base
-  from route_timing and is left for the next rebuild.
+- Until commit 4d9158c the route_timing stage's stamp listed the view
+  settings instead of its own, because `views.mk` reused the name
+  `TIMING_SETTINGS`, so a change of that stage's margins would not have
+  rerun it. The views' list is now `VIEW_TIMING_SETTINGS`. The base rerun
+  from route_timing with the fix (run R18, 36 minutes at 8 threads) gave a
+  final DEF identical byte for byte to R16's.
 - SRAM timing at the slow and fast corners rests on the kit's typical view
   with a 10% derate, so every SRAM figure is an estimate; three SRAM pin
   groups exceed the 0.15 ns pin target on that view (R13b).
