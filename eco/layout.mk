@@ -19,8 +19,11 @@ export ECO_ROUTE            ?= 1
 export ECO_ROUTE_ITERATIONS  = 20
 export ECO_ROUTE_SCOPE      ?= changed
 export ECO_ROUTE_TOP_LAYER  ?= met4
+export ECO_ROUTE_GUIDES     ?= held
+export ECO_ROUTE_ADJUSTMENT ?= default
+export ECO_DIODE_REACH       = 6
 
-ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_antennas.tcl flow/scripts/eco_finish.tcl flow/scripts/route_clean.tcl flow/scripts/guides.tcl flow/scripts/eco_patch.py \
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_guides.tcl flow/scripts/eco_antennas.tcl flow/scripts/eco_finish.tcl flow/scripts/route_clean.tcl flow/scripts/guides.tcl flow/scripts/eco_patch.py \
                $(STAGE_SCRIPTS)
 
 .PHONY: eco eco-views

@@ -346,8 +346,8 @@ foreach inst $added {
 puts "New cells placed by their neighbours, beyond the rooms' reach: $outside_reach"
 
 # The mapper counts every cell as one and picks the weakest drive. A new cell
-# with more than four loads takes the drive-4 version of its function, since
-# the lane selects span the whole lane array.
+# with more than four loads takes the drive-4 version of its function: the
+# lane selects and the last-lane bits each reach six to twelve pins.
 foreach inst $added {
   set master [[$inst getMaster] getName]
   foreach iterm [$inst getITerms] {
@@ -750,26 +750,42 @@ if {$scope eq "all"} {
   set iterations $::env(ECO_ROUTE_ITERATIONS)
 }
 
-set drc_report $folder/reports/eco_drc.rpt
-detailed_route \
-  -output_drc $drc_report \
-  -drc_report_iter_step $::env(ROUTE_REPORT_STEP) \
-  -droute_end_iter $iterations \
-  -verbose 1
-set left [llength [drc_markers $drc_report]]
-puts "Router violations left: $left"
-if {$left > 0 && $scope eq "changed"} {
-  set left [reroute_marked $drc_report $::env(ROUTE_REROUTE_ITERATIONS)]
-  puts "Router violations left after the retries: $left"
+# ECO_ROUTE_GUIDES = held or alone: the patched nets, the only ones without
+# wires, are routed in a session of their own (eco_route.tcl), on guides of
+# their own. On the incremental guides (E14) they ran 2.9 times their pins'
+# span (253 mm for 86 mm), a 3-pin donor net 4.2 mm for 0.47 mm. A second
+# global route in this session took every net again (E15's first start,
+# stopped).
+set guides $::env(ECO_ROUTE_GUIDES)
+if {$guides ni {held alone incremental}} {
+  error "ECO_ROUTE_GUIDES is '$guides', not held, alone or incremental"
 }
-if {![design_is_routed -verbose]} {
-  error "nets left unrouted"
-}
+if {$scope eq "changed" && $guides ne "incremental"} {
+  write_db $folder/unrouted.odb
+  exec openroad -no_init -no_splash -exit [file join [file dirname [info script]] eco_route.tcl] \
+    >@ stdout 2>@ stderr
+} else {
+  set drc_report $folder/reports/eco_drc.rpt
+  detailed_route \
+    -output_drc $drc_report \
+    -drc_report_iter_step $::env(ROUTE_REPORT_STEP) \
+    -droute_end_iter $iterations \
+    -verbose 1
+  set left [llength [drc_markers $drc_report]]
+  puts "Router violations left: $left"
+  if {$left > 0 && $scope eq "changed"} {
+    set left [reroute_marked $drc_report $::env(ROUTE_REROUTE_ITERATIONS)]
+    puts "Router violations left after the retries: $left"
+  }
+  if {![design_is_routed -verbose]} {
+    error "nets left unrouted"
+  }
 
-# The antenna round and the fill run in sessions of their own: in this one
-# the router stopped on the guides that the antenna repair saved
-# (DRT-0352, E08).
-write_db $folder/routed_bare.odb
+  # The antenna round and the fill run in sessions of their own: in this one
+  # the router stopped on the guides that the antenna repair saved
+  # (DRT-0352, E08).
+  write_db $folder/routed_bare.odb
+}
 set file [open $folder/patch/start_cells.txt w]
 dict for {name master} $start_cells {
   puts $file [list $name $master]
