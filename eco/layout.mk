@@ -19,7 +19,7 @@ export ECO_ROUTE            ?= 1
 export ECO_ROUTE_ITERATIONS  = 20
 export ECO_ROUTE_SCOPE      ?= changed
 export ECO_ROUTE_TOP_LAYER  ?= met4
-export ECO_ROUTE_GUIDES     ?= held
+export ECO_ROUTE_GUIDES     ?= incremental
 export ECO_ROUTE_ADJUSTMENT ?= default
 export ECO_DIODE_REACH       = 6
 

@@ -13,7 +13,7 @@
    input  logic                           row_ready,
    input  logic [31:0][7:0]               row,
    output logic                           row_advance,
-@@ -174,11 +175,41 @@
+@@ -174,20 +175,35 @@
    // ==========================================================================
  
    logic [LANES-1:0][3:0][8:0] delay_sum;
@@ -25,21 +25,16 @@
 -        delay_sum[l][b] = {1'b0, transmit_term[l][b]} + {1'b0, receive_term[l]} + 9'd1;
 +        delay_sum[l][b]  = {1'b0, transmit_term[l][b]} + {1'b0, receive_term[l]} + 9'd1;
 +        pair_delay[l][b] = delay_sum[l][b][8] ? 7'd127 : delay_sum[l][b][7:1];
-+      end
-+    end
-+  end
-+
-+  // A lane past the last column loads the word bits of an open lane of the
-+  // same bank, so it adds no window and no refetch. Lane l takes its word
-+  // from lane l & (l - 1), which is open or has taken an open lane's word
-+  // itself, so the words pass through at most four lanes and each lane
-+  // feeds at most four others. The mask is decoded from the terms' own
-+  // group, a step ahead of the occupancy vectors, which keeps it off the
-+  // refetch decision's paths. Lane 0 stays open, so a group with every
-+  // column masked still takes one fetch a step, and the output stage drops
-+  // its pixels.
-+  logic [LANES-1:0]           lane_open;
-+  logic [LANES-1:0][3:0][2:0] lane_word;
+       end
+     end
+   end
+ 
++  // A lane past the last column is loaded with lane 0's word, so it adds no
++  // window and no refetch. The mask is decoded from the terms' own group, a
++  // step ahead of the occupancy vectors, which keeps it off the refetch
++  // decision's paths. Lane 0 stays open, so a group with every column masked
++  // still takes one fetch a step, and the output stage drops its pixels.
++  logic [LANES-1:0] lane_open;
 +
 +  always_comb begin
 +    for (int l = 0; l < LANES; l++) begin
@@ -47,21 +42,12 @@
 +    end
 +  end
 +
-+  for (genvar l = 0; l < LANES; l++) begin : g_lane_word
-+    for (genvar b = 0; b < 4; b++) begin : g_bank
-+      if (l == 0) begin : g_open
-+        assign lane_word[l][b] = pair_delay[l][b][6:4];
-+      end else begin : g_masked
-+        assign lane_word[l][b] = lane_open[l] ? pair_delay[l][b][6:4] : lane_word[l & (l - 1)][b];
-       end
-     end
-   end
-@@ -187,7 +218,7 @@
+   always_ff @(posedge term_clk) begin
      if (advance) begin
        for (int l = 0; l < LANES; l++) begin
          for (int b = 0; b < 4; b++) begin
 -          next_delay[l][b] <= delay_sum[l][b][8] ? 7'd127 : delay_sum[l][b][7:1];
-+          next_delay[l][b] <= {lane_word[l][b], pair_delay[l][b][3:0]};
++          next_delay[l][b] <= lane_open[l] ? pair_delay[l][b] : {pair_delay[0][b][6:4], pair_delay[l][b][3:0]};
          end
        end
      end

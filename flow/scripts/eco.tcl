@@ -346,8 +346,8 @@ foreach inst $added {
 puts "New cells placed by their neighbours, beyond the rooms' reach: $outside_reach"
 
 # The mapper counts every cell as one and picks the weakest drive. A new cell
-# with more than four loads takes the drive-4 version of its function: the
-# lane selects and the last-lane bits each reach six to twelve pins.
+# with more than four loads takes the drive-4 version of its function, since
+# the lane selects span the whole lane array.
 foreach inst $added {
   set master [[$inst getMaster] getName]
   foreach iterm [$inst getITerms] {
@@ -750,12 +750,13 @@ if {$scope eq "all"} {
   set iterations $::env(ECO_ROUTE_ITERATIONS)
 }
 
-# ECO_ROUTE_GUIDES = held or alone: the patched nets, the only ones without
-# wires, are routed in a session of their own (eco_route.tcl), on guides of
-# their own. On the incremental guides (E14) they ran 2.9 times their pins'
-# span (253 mm for 86 mm), a 3-pin donor net 4.2 mm for 0.47 mm. A second
-# global route in this session took every net again (E15's first start,
-# stopped).
+# ECO_ROUTE_GUIDES = incremental (the default) routes the patched nets here,
+# on the incremental global route's guides. held or alone routes them in a
+# session of their own (eco_route.tcl), on guides of their own: on the
+# incremental guides (E14) they ran 2.9 times their pins' span (253 mm for
+# 86 mm), and held took that to 2.6 (E15), but no mode changed the sign-off
+# result (E14 to E21 record). A second global route in this session took
+# every net again (E15's first start, stopped).
 set guides $::env(ECO_ROUTE_GUIDES)
 if {$guides ni {held alone incremental}} {
   error "ECO_ROUTE_GUIDES is '$guides', not held, alone or incremental"

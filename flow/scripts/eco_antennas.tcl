@@ -130,7 +130,8 @@ dict for {name entry} [worst_gates $report] {
 set chosen [lrange [lsort -real -index 0 $candidates] 0 [expr {$left - 1}]]
 puts "Antenna nets that one diode can mend: [llength $candidates]; diodes placed: [llength $chosen]"
 if {[llength $chosen] == 0} {
-  keep_bare "Antenna repair: no net that one diode mends; the database goes on with $nets antenna nets"
+  keep_bare "Antenna repair: no diode placed ([llength $candidates] nets that one diode mends, $left cells\
+             left); the database goes on with $nets antenna nets"
 }
 set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
 set added {}

@@ -17,11 +17,6 @@ LANES = 16
 BANKS = 4
 WORD_BITS = (4, 5, 6)
 DELAY_BITS = 7
-# Lane multiplexer of the mask: mux2_4, whose inputs have twice the gate
-# area of mux2_1's (0.2475 um2 for 0.126). E18 (mux2_4) left 49 antenna nets
-# for E15's 90 (mux2_1); E19 (mux2_8, 0.492 um2) left 49 as well, with fewer
-# at the multiplexers and more elsewhere, for twice the width.
-LANE_MUX = "mux2_4"
 
 BUFFERS = ("buf_", "clkbuf_", "dlygate", "dlymetal")
 INVERTERS = ("inv_", "clkinv_", "clkinvlp_")
@@ -431,80 +426,35 @@ def build(netlist, functions, patch):
     # Lane mask at the next-step registers
     # With two groups the group register is the last-group flag, under that name
     patch.input("term_group", netlist.pin_net(netlist.register("u_delay_unit.u_coherence_terms.last_group"), "Q"))
+    patch.logic.append(f"  wire [{LANES - 1}:1] lane_open;")
+    for lane in range(1, LANES):
+        patch.logic.append(f"  assign lane_open[{lane}] = {{term_group, 4'd{lane}}} <= last_column;")
 
+    # A masked lane loads lane 0's word. The multiplexers are placed as cells,
+    # one per word bit, since the mapper would build each from two gates, and
+    # each sits beside its register. Placed by their nets (E08, E09), they
+    # stood up to 200 um away, and their outputs broke the antenna rule.
     def next_delay(lane, bank, bit):
         return netlist.register(f"u_delay_unit.u_coherence_terms.next_delay[{(lane * BANKS + bank) * DELAY_BITS + bit}]")
 
-    # The next-step registers of a bank stand together, in four places, and
-    # those of banks 0 and 2, and of banks 1 and 3, side by side. In R17 one
-    # decoder sent each lane's select to all four places, and the 15 selects,
-    # with the 12 nets that carried lane 0's word to every lane, ran 4 to 5 mm
-    # through the coherence terms: 1,025 fF on a select, 6.86 ns of slew,
-    # setup -8.59 ns and 84 antenna nets. Each pair of banks now has a decoder
-    # of its own, beside its registers, and a masked lane takes its word from
-    # a nearer lane of its bank (lane l & (l - 1)), as the patched RTL does.
-    #
-    # m is the last open lane of the group (lane 0 is always open): with
-    # g = term_group and c = last_column, m = g ? (c4 ? c[3:0] : 0)
-    # : (c4 ? 15 : c[3:0]), bit by bit the majority of c4, c[i] and ~g. Lane
-    # l is open when m >= l, one gate for each lane; lane 8's select is m[3].
-    # The cells are named here, since the mapper would share them between
-    # the two decoders.
-    thermometer = {
-        1: ("or4_1", {"A": 3, "B": 2, "C": 1, "D": 0}),
-        2: ("or3_1", {"A": 3, "B": 2, "C": 1}),
-        3: ("a211o_1", {"A1": 1, "A2": 0, "B1": 2, "C1": 3}),
-        4: ("or2_1", {"A": 3, "B": 2}),
-        5: ("a221o_1", {"A1": 2, "A2": 1, "B1": 2, "B2": 0, "C1": 3}),
-        6: ("a21o_1", {"A1": 2, "A2": 1, "B1": 3}),
-        7: ("a31o_1", {"A1": 2, "A2": 1, "A3": 0, "B1": 3}),
-        9: ("o31a_1", {"A1": 2, "A2": 1, "A3": 0, "B1": 3}),
-        10: ("o21a_1", {"A1": 2, "A2": 1, "B1": 3}),
-        11: ("a32o_1", {"A1": 3, "A2": 1, "A3": 0, "B1": 3, "B2": 2}),
-        12: ("and2_1", {"A": 3, "B": 2}),
-        13: ("o211a_1", {"A1": 1, "A2": 0, "B1": 3, "C1": 2}),
-        14: ("and3_1", {"A": 3, "B": 2, "C": 1}),
-        15: ("and4_1", {"A": 3, "B": 2, "C": 1, "D": 0}),
-    }
-    pairs = {0: "w", 2: "w", 1: "e", 3: "e"}
-    for side in ("w", "e"):
-        patch.logic.append(f"  wire group_n_{side};")
-        patch.logic.append(f"  sky130_fd_sc_hd__inv_1 group_inverter_{side} (.A(term_group), .Y(group_n_{side}));")
-        for i in range(4):
-            patch.logic.append(f"  wire last_lane_{side}_{i};")
-            patch.logic.append(f"  sky130_fd_sc_hd__maj3_1 last_lane_{side}_{i}_gate (.A(last_column_4), "
-                               f".B(last_column_{i}), .C(group_n_{side}), .X(last_lane_{side}_{i}));")
-        for lane in range(1, LANES):
-            patch.logic.append(f"  wire open_{side}_{lane};")
-            if lane == 8:
-                patch.logic.append(f"  assign open_{side}_8 = last_lane_{side}_3;")
-                continue
-            cell, pins = thermometer[lane]
-            patch.logic.append(f"  sky130_fd_sc_hd__{cell} open_{side}_{lane}_gate (" +
-                               ", ".join(f".{pin}(last_lane_{side}_{bit})" for pin, bit in pins.items()) +
-                               f", .X(open_{side}_{lane}));")
-
-    # The multiplexers are placed as cells, one per word bit, since the
-    # mapper would build each from two gates, and each sits beside its
-    # register. Placed by their nets (E08, E09), they stood up to 200 um
-    # away, and their outputs broke the antenna rule. In E15, 65 of the 90
-    # antenna nets broke the rule at a mux2_1 input, 45 of them by less than
-    # twice the ratio, hence LANE_MUX.
     for bank in range(BANKS):
         for bit in WORD_BITS:
-            patch.input(f"delay_0_{bank}_{bit}", netlist.pin_net(next_delay(0, bank, bit), "D"))
+            patch.input(f"donor_{bank}_{bit}", netlist.pin_net(next_delay(0, bank, bit), "D"))
+            # Each donor bit reaches 15 lanes over about 1.5 mm. Left on its
+            # base gate (E09) it carried up to 990 fF, with 18 ns of slew.
+            patch.logic.append(f"  wire donor_strong_{bank}_{bit};")
+            patch.logic.append(f"  sky130_fd_sc_hd__buf_8 donor_buffer_{bank}_{bit} (.A(donor_{bank}_{bit}), "
+                               f".X(donor_strong_{bank}_{bit}));")
     for lane in range(1, LANES):
-        parent = lane & (lane - 1)
         for bank in range(BANKS):
             for bit in WORD_BITS:
                 inst = next_delay(lane, bank, bit)
                 patch.input(f"delay_{lane}_{bank}_{bit}", netlist.pin_net(inst, "D"))
                 port = f"masked_{lane}_{bank}_{bit}"
-                donor = f"delay_0_{bank}_{bit}" if parent == 0 else f"masked_{parent}_{bank}_{bit}"
                 patch.outputs[port] = [(inst, "D")]
                 patch.anchored.append(port)
-                patch.logic.append(f"  sky130_fd_sc_hd__{LANE_MUX} lane_{lane}_{bank}_{bit} (.A0({donor}), "
-                                   f".A1(delay_{lane}_{bank}_{bit}), .S(open_{pairs[bank]}_{lane}), .X({port}));")
+                patch.logic.append(f"  sky130_fd_sc_hd__mux2_1 lane_{lane}_{bank}_{bit} (.A0(donor_strong_{bank}_{bit}), "
+                                   f".A1(delay_{lane}_{bank}_{bit}), .S(lane_open[{lane}]), .X({port}));")
 
     # Image FIFO write, skip and row mark
     found = matching_nets(sim, sim.q("u_output_stage.valid_stage[8]") & sim.q("u_output_stage.q_stage[8]"))
