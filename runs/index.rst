@@ -64,6 +64,15 @@ T01 and the kit's KLayout deck from R01 on.
    E12    patched nets on own guides        detailed rt  +0.09    0.00     n/a      n/a       n/a    282 cells added
    E13    long patched nets on own guides   detailed rt  +0.09    0.00     n/a      n/a       n/a    282 cells added
    R17    release 1.0, both revisions       sign-off     +0.087   0.00     +0.040   0         0      586,180 um2
+   R18    base rerun from route_timing      detailed rt  n/a      n/a      n/a      n/a       n/a    DEF as R16
+   E14    ECO, pair decoders, lane donors   detailed rt  +0.08    0.00     n/a      n/a       n/a    288 cells added
+   E15    ECO, patched nets routed alone    detailed rt  +0.08    0.00     n/a      n/a       n/a    288 cells added
+   E16    E15, other wires out of the GR    detailed rt  n/a      n/a      n/a      n/a       n/a    288 cells added
+   E17    E15, layer adjustments 0          detailed rt  n/a      n/a      n/a      n/a       n/a    288 cells added
+   E18    E15, mux2_4 lane multiplexers     sign-off     -18.33   -1522    n/a      n/a       0      288 cells added
+   E19    E15, mux2_8 lane multiplexers     detailed rt  +0.08    0.00     n/a      n/a       n/a    288 cells added
+   E20    E18, fanout gates at their loads  slack only   -15.87   -3862    n/a      n/a       n/a    300 cells added
+   E21    E20, lane 0 donors with buf_8     slack only   -17.72   -3979    n/a      n/a       n/a    300 cells added
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
@@ -124,3 +133,11 @@ E12's and E13's figures are their placement estimates; their routes were
 stopped at 981 and 221 violations (E08 record, section 5). R17's are the base
 revision's sign-off, at ``d473093`` on R16's stages; the zone-width
 revision's figures of the same run are in the R17 record.
+R18 is ``make build/nakusp_tfm/final.odb`` at ``4d9158c`` on R16's stages,
+which reran route_timing and the stages after it; its final DEF equals
+R16's (E14 record, section 7). E14, E15 and E19's figures are the ECO's own
+placement estimates at ss after the repair of the new cells; E16 and E17
+ran only the route session on E15's database. E18's are its sign-off run's
+(SIGNOFF FAIL: antenna, slack and electrical open; the record check fails
+against R17b's figures). E20's and E21's are ``signoff run --only
+slack,electrical``, which is no sign-off (E14 record).
