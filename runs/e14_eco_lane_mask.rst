@@ -1,5 +1,5 @@
 =============================================
-E14 to E21 ECO lane mask, route and antennas
+E14 to E22 ECO lane mask, route and antennas
 =============================================
 
 E14 to E21 are ``make eco`` on the base's final database at 8 threads
@@ -9,7 +9,8 @@ commits ``4d9158c`` and the commit that carries this record. E16 and E17
 ran only the route session on E15's unrouted database (E17 at 6 threads).
 E18 was judged by ``signoff run signoff/nakusp_tfm_eco.toml -D
 layout=build/eco_e18`` at 8 cores, E20 and E21 by the same command with
-``--only slack,electrical`` at 6 cores, which is no sign-off. R18 is the
+``--only slack,electrical`` at 6 cores, which is no sign-off. E22 ran
+only the antenna round on R19's routed database. R18 is the
 base's rerun from route_timing after the stamp fix of commit ``4d9158c``.
 
 1 Why R17's ECO missed
@@ -134,7 +135,21 @@ to the patched RTL, the gate simulation (24 of 24), frozen, goals (288
 cells added, 0 moved, 3 removed, 0 resized; 1,079 nets rerouted), DRC, LVS
 and IR drop.
 
-6 What stays open
+6 Diodes and the cell count
+===========================
+
+R19's sign-off counts 282 cells added (``eco_cells_changed``), while its
+database holds 300 new instances: the 18 antenna diodes are left out of
+sign-off's ``cells_added``. The ECO stage holds all 300 to the limit. E22
+tested what the kit's full repair would give on R19's routed database
+(its antenna round alone, run with a budget of 1,000 cells, 6 threads): the
+repair put in 587 diodes in three iterations, and the router then left 85
+violations after 10 passes (3,761 after the first), among the new cells of
+the coherence terms, so the round kept the database without them. The
+diodes would not close the antenna item here even where the count allows
+them.
+
+7 What stays open
 =================
 
 No trial closes the ECO, and none beats R17's timing: the pair decoders
@@ -154,7 +169,7 @@ incremental guides; ``eco_patch.py`` and the patched RTL as at
 cells added and its diodes within the limit, the route session's two modes
 (``ECO_ROUTE_GUIDES = held`` or ``alone``) and the base's stamp fix.
 
-7 R18: base rerun from route_timing
+8 R18: base rerun from route_timing
 ===================================
 
 ``views.mk`` had reused the name ``TIMING_SETTINGS``, so the route_timing

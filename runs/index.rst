@@ -73,6 +73,7 @@ T01 and the kit's KLayout deck from R01 on.
    E19    E15, mux2_8 lane multiplexers     detailed rt  +0.08    0.00     n/a      n/a       n/a    288 cells added
    E20    E18, fanout gates at their loads  slack only   -15.87   -3862    n/a      n/a       n/a    300 cells added
    E21    E20, lane 0 donors with buf_8     slack only   -17.72   -3979    n/a      n/a       n/a    300 cells added
+   E22    R19's ECO, the kit's diodes       detailed rt  n/a      n/a      n/a      n/a       n/a    282 cells, 587 diodes
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
@@ -135,9 +136,11 @@ revision's sign-off, at ``d473093`` on R16's stages; the zone-width
 revision's figures of the same run are in the R17 record.
 R18 is ``make build/nakusp_tfm/final.odb`` at ``4d9158c`` on R16's stages,
 which reran route_timing and the stages after it; its final DEF equals
-R16's (E14 record, section 7). E14, E15 and E19's figures are the ECO's own
+R16's (E14 record, section 8). E14, E15 and E19's figures are the ECO's own
 placement estimates at ss after the repair of the new cells; E16 and E17
 ran only the route session on E15's database. E18's are its sign-off run's
 (SIGNOFF FAIL: antenna, slack and electrical open; the record check fails
 against R17b's figures). E20's and E21's are ``signoff run --only
-slack,electrical``, which is no sign-off (E14 record).
+slack,electrical``, which is no sign-off. E22 ran only the ECO's antenna
+round on R19's routed database; its router was left with 85 violations
+(E14 record, section 6).
