@@ -73,6 +73,7 @@ T01 and the kit's KLayout deck from R01 on.
    E19    E15, mux2_8 lane multiplexers     detailed rt  +0.08    0.00     n/a      n/a       n/a    288 cells added
    E20    E18, fanout gates at their loads  slack only   -15.87   -3862    n/a      n/a       n/a    300 cells added
    E21    E20, lane 0 donors with buf_8     slack only   -17.72   -3979    n/a      n/a       n/a    300 cells added
+   R19    release 1.1, both revisions       sign-off     +0.087   0.00     +0.040   0         0      586,180 um2
    E22    R19's ECO, the kit's diodes       detailed rt  n/a      n/a      n/a      n/a       n/a    282 cells, 587 diodes
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
@@ -143,4 +144,6 @@ ran only the route session on E15's database. E18's are its sign-off run's
 against R17b's figures). E20's and E21's are ``signoff run --only
 slack,electrical``, which is no sign-off. E22 ran only the ECO's antenna
 round on R19's routed database; its router was left with 85 violations
-(E14 record, section 6).
+(E14 record, section 6). R19's are the base revision's sign-off at
+``d1afa28`` on R18's stages; the zone-width revision's figures of the same
+run are in the R19 record.

@@ -13,8 +13,9 @@ front-end.
 
 The base revision is **signed off**: the closing run R16 gives SIGNOFF PASS
 for `nakusp_tfm` (28 checks passed; lock, frozen, rebuilt, levels, faults
-and record not applicable), as does release run R17 on the same database
-at `d473093` (28 passed, and 29 under the release bars), and the project's own checks on its routed
+and record not applicable), as do release run R17 on the same database
+at `d473093` (28 passed, and 29 under the release bars) and release run R19
+at `d1afa28` (28 passed, with the same figures), and the project's own checks on its routed
 database pass (floorplan, clock groups, SRAM pin report, scan shift
 simulation, four-state reset). R16 is `RECORD=1 make signoff` in a clean
 clone of commit `4bd7cab`, brought to `6d43d56` (the emptied pending
@@ -33,16 +34,52 @@ frozen at commit `d55b527` with a die of 3833.64 x 2556.80 um (7,351,388 um2
 over the L). The zone-width revision exists as patches, a bench and an ECO
 stage (`make eco`) that patches R16's routed database, places the new cells
 beside the registers they feed, repairs their timing and routes the patched
-nets alone. On its latest database (E11: 282 cells added, 3 removed, 519
-nets routed again, 0 router violations) the routed netlist is equivalent to
-the resynthesized netlist and to the patched RTL, the gate simulations and
-the scan shift simulation pass, and the base is frozen as required; but 84
-nets break the antenna rule, 787 pins miss the slew limit and setup misses
-by 8.59 ns at ss. All three come from the lane mask's select nets, which
-run from one decoder to the multiplexers of a lane in all four bank groups
-of the next-step registers, and their diodes and buffers do not fit within
-the limit of 300 cells added or moved (E08 record). These misses stand in
+nets alone. On its release 1.1 database (R19: 282 cells added, 3 removed,
+519 nets routed again, 0 router violations, 18 antenna diodes) the routed
+netlist is equivalent to the resynthesized netlist and to the patched RTL,
+the gate simulations and the scan shift simulation pass, and the base is
+frozen as required; but 70 nets break the antenna rule, 801 pins miss the
+slew limit and setup misses by 8.60 ns at ss. All three come from the lane
+mask's select and donor nets, which cross the coherence terms, where the
+base's wires leave no room, and are routed 2 to 3 times their pins' span;
+their diodes and buffers do not fit within the limit of 300 cells added or
+moved, and decoding the mask beside each pair of banks (E14 to E21) moved
+the length onto other nets and made setup worse (E08 and E14 records).
+These misses stand in `signoff/pending`.
+
+## Release 1.1
+
+Release 1.1 is commit `d1afa28`, as built and judged by run R19
+(`RECORD=1 make signoff` in a clean clone whose build folder held the
+base's stages of R18, R19 record). Against release 1.0 it renames the views'
+settings list (no layout change) and changes the ECO's antenna round. The
+base revision `nakusp_tfm` is signed off again: SIGNOFF PASS with 28 checks
+passed, with R16's figures, and its own checks pass. The zone-width revision
+`nakusp_tfm_eco` is delivered with its GDS, views and scan simulation from
+the same run, but is **not signed off**: its sign-off gives SIGNOFF OPEN
+with 26 checks passed (R19b), and its release run fails on the three open
+checks (R19c). The base's release run gives SIGNOFF PASS with 29 checks.
+`make signoff` ran every step to the base's release run (15 steps passed,
+about 155 minutes); the ECO's release run, which had run beside it by hand
+with the same command, was stopped there to land within the session, so the
+command printed no closing line (R19 record, section 4). Its misses stand in
 `signoff/pending`.
+
+| Target (specification) | Zone-width revision, measured | Run |
+|---|---|---|
+| At most 300 cells added or moved; clock tree frozen; new flops on existing clock leaves and scan chains | sign-off's count: 282 cells added, 0 moved (goal passes); the database holds 18 antenna diodes more, which that count leaves out (300 new instances); 3 removed, 0 resized, 1,071 nets rerouted; frozen check passes; all eight chains shift every bit | R19 |
+| Equivalent to the changed RTL | equiv and rtl pass; 24 of 24 gate simulations pass | R19 |
+| Width 0 cycle for cycle as the base | 1,536 of 1,536 beats on the base trace's cycles, RTL and routed netlist, 925 refetches; width 17: 816 beats, 24 refetches, as the model gives | R19 |
+| Core clock 80 MHz at ss, hold at every corner | **missed**: setup -8.60 ns at ss on 219 endpoints; tt, ff and hold met (+0.040 ns) | R19 |
+| Slew, capacitance, antennas | **missed**: 801 slew pins, 59 capacitance pins at ss, 70 antenna nets (84 before the 18 diodes) | R19 |
+| DRC and LVS, grid, IR, power | pass; 138.88 mW at tt | R19 |
+
+The ECO's routed database holds 300 new instances, 282 logic cells and 18
+antenna diodes, and sign-off's `cells_added` counts the 282. The ECO stage
+keeps its own limit on all 300 (the specification's "at most 300 cells
+added or moved"); the diodes that the kit's repair asks for (246 to 625 in
+E08 to E18) would break that reading of the limit, though not sign-off's
+count. Which reading the specification means is open.
 
 ## Release 1.0
 
@@ -66,8 +103,8 @@ checks passed (R17b), and its release run fails on the three open checks
 
 ## Targets and results
 
-The figures come from sign-off run R16 (records in `runs/`; release run R17
-read the same on the same database), at the slow
+The figures come from sign-off run R16 (records in `runs/`; release runs R17
+and R19 read the same on the same database), at the slow
 corner (ss, 1.60 V, 100 C) for setup and at every corner for hold, with
 extracted parasitics (maximum RC at ss, minimum at ff, nominal at tt) and 5%
 OCV, unless stated otherwise.
@@ -126,8 +163,8 @@ Makefile), because the placer and the repairs give other results at another
 count. Run R01 was synthesized with 4 and laid out with 8, so it does not
 repeat exactly from a clean checkout. `make ci` runs the sign-off checks
 beside the flow to the placed database; `.ci/run` in a clean clone of commit
-`d24d28b` with an empty HOME printed `CI: 6 passed, 0 failed` in 26.2 min
-alone (28.8 min at `d473093` beside R17b's ECO sign-off, 28.1 min at `001b991` beside R16's ECO step, 25.0 min at `9487064` at low priority beside R15's layout step, 22.2 min alone at `7920540`, 26.0 min at `6b301bf` at low priority beside R13b's sign-off step, 29.7 min at `19567f7` beside
+`d1afa28` with an empty HOME printed `CI: 6 passed, 0 failed` in 38.1 min
+at low priority beside R19's sign-off steps (26.2 min alone at `d24d28b`, 28.8 min at `d473093` beside R17b's ECO sign-off, 28.1 min at `001b991` beside R16's ECO step, 25.0 min at `9487064` at low priority beside R15's layout step, 22.2 min alone at `7920540`, 26.0 min at `6b301bf` at low priority beside R13b's sign-off step, 29.7 min at `19567f7` beside
 R12b's ECO route, 28.1 min at
 `1afb070` beside R12's fast-corner round, 29.9 min at `ec435ba`, about 23 min alone at
 `38eeced`, 33 min at R01). The zone-width revision and the
@@ -136,7 +173,7 @@ reports have commands of their own.
 | Command | What it does |
 |---|---|
 | `make eco-src`, `make eco-bench`, `make eco-synth` | the zone-width revision: patched copy under `build/eco/src`, its 12 bench runs, its synthesis |
-| `make eco` | the zone-width ECO on the base's final database (`ECO_START=`): patch, placement, timing repair of the new cells, and a route of the patched nets alone (`ECO_ROUTE_SCOPE=changed`, the default, or `all` for the whole block), then an antenna repair that is kept only within the cell limit |
+| `make eco` | the zone-width ECO on the base's final database (`ECO_START=`): patch, placement, timing repair of the new cells, and a route of the patched nets alone (`ECO_ROUTE_SCOPE=changed`, the default, or `all` for the whole block) on the incremental global route's guides (`ECO_ROUTE_GUIDES=incremental`, the default) or in a session of their own (`held`, or `alone` for a global route that sees no other net; `ECO_ROUTE_ADJUSTMENT=`), then an antenna round that keeps the kit's repair only within the cell limit and otherwise spends the cells left on one diode each for the nets that one diode mends |
 | `make eco-views` | the hand-off views of the zone-width revision in `build/nakusp_tfm_eco/views/` |
 | `make cycle-compare` | the workload's beat cycles of both revisions against the base trace, on RTL and on netlists given by `NETLIST=` and `ECO_NETLIST=` |
 | `make macro-pin-report` | worst slew at ss on every SRAM's address and mask pins |
@@ -156,7 +193,7 @@ beside it to compare with. On R16's routed netlist the eight scan chains
 shift every bit, the four-state reset simulation leaves no control output
 unknown, and the floorplan check passes.
 
-Since R01 (records C02 to C05, R02 to R13, T14, T15, E01 to E08):
+Since R01 (records C02 to C05, R02 to R19, T14, T15, E01 to E21):
 
 - The clock trees are built by the flow's own script: recursive bisection
   of the sinks, buffered levels chosen by net load, each clock gate fed as
@@ -285,6 +322,23 @@ Open (the base revision has no sign-off miss; `signoff/pending` lists the zone-w
   180 lane multiplexers it exceeds the 300-cell limit, and the ECO's RTL
   would change. Routing the patched nets on guides of their own (E12, all
   519; E13, the 30 longest) did not converge. The ECO is not signed off.
+- The lane mask decoded beside each pair of banks (E14 to E22 record): two
+  decoders of 19 cells, each select reaching six multiplexers, with the
+  masked lanes' words taken from a nearer lane (E14 to E20, RTL patch
+  changed to match) or from lane 0 through a `buf_8` (E21). The patched
+  nets were routed in a session of their own, on a global route of only
+  them (226 mm of wire for 86 mm of pin span in E15, against 253 mm on
+  the incremental guides in E14), and with `mux2_4` lane multiplexers the
+  antenna nets fell from 90 to 49 (E18), 38 after 12 diodes within the
+  limit. But setup at ss got worse (E18 -18.33 ns, E20 -15.87, E21
+  -17.72, against R17b's -8.59): the pair decoders need the width copy's
+  bits in both places, and each patched net through the coherence terms,
+  which the base's wires fill, is routed 2 to 3 times its pins' span. The
+  default ECO stage is back to R17's lane mask, and keeps the antenna
+  round's cell count as sign-off counts it and its diodes within the
+  limit. Closing the ECO needs routing room or spare cells beside the
+  next-step registers in the base floorplan, or a post-route resizing
+  round; neither was run.
 - Until commit 4d9158c the route_timing stage's stamp listed the view
   settings instead of its own, because `views.mk` reused the name
   `TIMING_SETTINGS`, so a change of that stage's margins would not have
