@@ -84,7 +84,7 @@ applicable: lock, frozen, rebuilt, levels, faults``, its record check
 passing against the figures that R19 wrote
 (``runs/r19_release_base_excerpt.txt``).
 
-The ECO's release run was started by hand once the ECO's sign-off had
+The ECO's release run was started on its own once the ECO's sign-off had
 written its figures, beside the cycle comparison and the base's release
 run, with the command of ``make signoff`` at 7 cores and its own output
 folder (R19c, 2,600 s): ``SIGNOFF FAIL nakusp_tfm_eco (not signed off): 27
