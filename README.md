@@ -60,9 +60,10 @@ the same run, but is **not signed off**: its sign-off gives SIGNOFF OPEN
 with 26 checks passed (R19b), and its release run fails on the three open
 checks (R19c). The base's release run gives SIGNOFF PASS with 29 checks.
 `make signoff` ran every step to the base's release run (15 steps passed,
-about 155 minutes); the ECO's release run, which had run beside it as a separate command
-with the same command, was stopped there to land within the session, so the
-command printed no closing line (R19 record, section 4). Its misses stand in
+about 155 minutes). The ECO's release run had already run beside it as a
+separate invocation of the same command (R19c), so `make signoff` was
+stopped when it began that run, to land within the session, and printed no
+closing line (R19 record, section 4). Its misses stand in
 `signoff/pending`.
 
 | Target (specification) | Zone-width revision, measured | Run |
