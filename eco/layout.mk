@@ -12,18 +12,22 @@ export ECO_SYNTH             = $(ECO_SYNTH_NETLIST)
 export ECO_CELL_BUDGET       = 300
 export ECO_REPAIR           ?= 1
 export ECO_SETUP_MARGIN     ?= 0.1
+export ECO_SLEW_TARGET       = 0.5
 export ECO_ROOM_REACH        = 100
 export ECO_PLACE_ROUNDS      = 30
 export ECO_PADDING           = 4
 export ECO_ROUTE            ?= 1
 export ECO_ROUTE_ITERATIONS  = 20
 export ECO_ROUTE_SCOPE      ?= changed
+export ECO_BOX_GUIDES       ?= 1
+export ECO_ALONE_GUIDES     ?= 0
+export ECO_MARKER_REACH      = 10
+export ECO_DIODE_REACH       = 6
 export ECO_ROUTE_TOP_LAYER  ?= met4
 export ECO_ROUTE_GUIDES     ?= incremental
 export ECO_ROUTE_ADJUSTMENT ?= default
-export ECO_DIODE_REACH       = 6
 
-ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_guides.tcl flow/scripts/eco_antennas.tcl flow/scripts/eco_finish.tcl flow/scripts/route_clean.tcl flow/scripts/guides.tcl flow/scripts/eco_patch.py \
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_guides.tcl flow/scripts/eco_guide_file.tcl flow/scripts/eco_antennas.tcl flow/scripts/eco_finish.tcl flow/scripts/route_clean.tcl flow/scripts/guides.tcl flow/scripts/eco_patch.py \
                $(STAGE_SCRIPTS)
 
 .PHONY: eco eco-views

@@ -8,6 +8,7 @@ set session_corners {slow}
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] route_clean.tcl]
 source [file join [file dirname [info script]] guides.tcl]
+source [file join [file dirname [info script]] eco_guide_file.tcl]
 read_db $::env(ECO_START)
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
@@ -615,6 +616,76 @@ if {$::env(ECO_REPAIR)} {
   }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal
+
+  # Slew and capacitance: a new cell that drives a net over the limits
+  # takes the next larger cell of its function, up to three steps. The
+  # limit is held below the SDC's 0.75 ns here, since the placement
+  # estimate reads short of the routed nets.
+  set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
+  set dont_use [concat $::env(DONT_USE_CELLS) $::env(ROUTE_REPAIR_DONT_USE)]
+  set cell_names {}
+  foreach lib [$db getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[$candidate getType] eq "CORE"} {
+        lappend cell_names [$candidate getName]
+      }
+    }
+  }
+  for {set step 0} {$step < 3} {incr step} {
+    set log $folder/reports/eco_slew_$step.txt
+    tee -file $log {report_check_types -max_slew -max_capacitance -violators}
+    set drivers [dict create]
+    set file [open $log]
+    while {[gets $file line] >= 0} {
+      if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+        continue
+      }
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [driver_of [$iterm getNet]]
+      if {$driver ne "" && [dict exists $is_new [$driver getInst]]} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+    close $file
+    set changed 0
+    dict for {name inst} $drivers {
+      set master [[$inst getMaster] getName]
+      set larger ""
+      if {[regexp {^(.*_)(\d+)$} $master -> stem drive]} {
+        set larger_drive 0
+        foreach candidate $cell_names {
+          if {![string match "${stem}*" $candidate] ||
+              ![regexp {^\d+$} [string range $candidate [string length $stem] end]] ||
+              [lsearch -exact $dont_use $candidate] >= 0} {
+            continue
+          }
+          set size [string range $candidate [string length $stem] end]
+          if {$size > $drive && ($larger eq "" || $size < $larger_drive)} {
+            set larger $candidate
+            set larger_drive $size
+          }
+        }
+      }
+      if {$larger ne ""} {
+        replace_cell $name $larger
+        incr changed
+      }
+    }
+    puts "Slew and capacitance, step $step: [dict size $drivers] new drivers over, $changed sized up"
+    if {$changed == 0} {
+      break
+    }
+  }
+  read_sdc $::env(SDC_FILE)
+
   foreach inst $base {
     $inst setDoNotTouch 0
   }
@@ -748,6 +819,151 @@ if {$scope eq "all"} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                      -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
   set iterations $::env(ECO_ROUTE_ITERATIONS)
+
+  # The global router counts the channels between the sign banks as full,
+  # so it sent a base net cut by a lane multiplexer round the banks (0.45 mm
+  # in the base, 3.9 mm in R19), although the net's own track was free again.
+  # A net whose pins' box holds no macro takes that box as its guide on every
+  # layer instead. A box over a macro gave shorts with it (E13), so a base
+  # net whose box holds one takes the base's guides back, with a box from
+  # each pin outside them to the nearest guide. The rest take guides from a
+  # global route of their own (below).
+  if {$::env(ECO_BOX_GUIDES)} {
+    set macros {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+      }
+    }
+    set pitch [ord::microns_to_dbu $::env(ELECTRICAL_GUIDE_PITCH)]
+    set tech [ord::get_db_tech]
+    set routing_layers [lmap name {met1 met2 met3 met4} {$tech findLayer $name}]
+    set base_db [odb::dbDatabase_create]
+    odb::read_db $base_db $::env(ECO_START)
+    set base_block [[$base_db getChip] getBlock]
+
+    proc snapped {x0 y0 x1 y1} {
+      upvar 1 pitch pitch
+      return [list [expr {$x0 / $pitch * $pitch}] [expr {$y0 / $pitch * $pitch}] \
+                   [expr {($x1 / $pitch + 1) * $pitch}] [expr {($y1 / $pitch + 1) * $pitch}]]
+    }
+    proc over_macro {box} {
+      upvar 1 macros macros
+      lassign $box x0 y0 x1 y1
+      foreach macro $macros {
+        if {$x0 < [$macro xMax] && $x1 > [$macro xMin] && $y0 < [$macro yMax] && $y1 > [$macro yMin]} {
+          return 1
+        }
+      }
+      return 0
+    }
+
+    set boxed 0
+    set restored 0
+    set open_nets {}
+    dict for {name net} $touched {
+      set terms [concat [$net getITerms] [$net getBTerms]]
+      if {[llength $terms] == 0} {
+        continue
+      }
+      set x0 ""
+      foreach term $terms {
+        set box [$term getBBox]
+        if {$x0 eq ""} {
+          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        } else {
+          set x0 [expr {min($x0, [$box xMin])}]
+          set y0 [expr {min($y0, [$box yMin])}]
+          set x1 [expr {max($x1, [$box xMax])}]
+          set y1 [expr {max($y1, [$box yMax])}]
+        }
+      }
+      set box [snapped $x0 $y0 $x1 $y1]
+      if {![over_macro $box]} {
+        foreach guide [$net getGuides] {
+          odb::dbGuide_destroy $guide
+        }
+        foreach layer $routing_layers {
+          odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$box] 0
+        }
+        incr boxed
+        continue
+      }
+
+      # Base guides and a box from each pin outside them
+      set base_net [$base_block findNet $name]
+      if {$base_net eq "NULL" || [llength [$base_net getGuides]] == 0} {
+        lappend open_nets $name
+        continue
+      }
+      set guides {}
+      foreach guide [$base_net getGuides] {
+        set rect [$guide getBox]
+        lappend guides [list [[$guide getLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+      set links {}
+      foreach term $terms {
+        set pin [$term getBBox]
+        set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set best ""
+        foreach guide $guides {
+          lassign $guide layer gx0 gy0 gx1 gy1
+          set nx [expr {min(max($px, $gx0), $gx1)}]
+          set ny [expr {min(max($py, $gy0), $gy1)}]
+          set distance [expr {abs($px - $nx) + abs($py - $ny)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $nx $ny]
+          }
+        }
+        lassign $best distance nx ny
+        if {$distance > 0} {
+          lappend links [snapped [expr {min($px, $nx)}] [expr {min($py, $ny)}] \
+                                 [expr {max($px, $nx)}] [expr {max($py, $ny)}]]
+        }
+      }
+      set blocked 0
+      foreach link $links {
+        if {[over_macro $link]} {
+          set blocked 1
+        }
+      }
+      if {$blocked} {
+        lappend open_nets $name
+        continue
+      }
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+      }
+      foreach guide $guides {
+        lassign $guide layer_name gx0 gy0 gx1 gy1
+        set layer [$tech findLayer $layer_name]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0
+      }
+      foreach link $links {
+        foreach layer $routing_layers {
+          odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$link] 0
+        }
+      }
+      incr restored
+    }
+    odb::dbDatabase_destroy $base_db
+    puts "Patched nets on box guides: $boxed; on the base's guides: $restored; of [dict size $touched]"
+
+    # The rest (the lane selects, the donors and the column nets, whose
+    # boxes cross the sign banks) take guides from a global route of the
+    # patched nets alone, which sees the block's whole capacity (E27, with
+    # ECO_ALONE_GUIDES=1: lane selects of 1.3 mm in place of 4.4, but five
+    # router markers left after 20 passes). By default they keep the
+    # incremental global route's guides.
+    if {$::env(ECO_ALONE_GUIDES) && [llength $open_nets] > 0} {
+      write_db $folder/unrouted.odb
+      exec openroad -no_init -no_splash -exit [file join [file dirname [info script]] eco_guides.tcl] \
+        >@ stdout 2>@ stderr
+      set boxes [read_net_guides $folder/patch/eco_guides.txt $open_nets]
+      puts "Patched nets on guides of their own route: [llength $open_nets] ($boxes boxes)"
+    }
+  }
 }
 
 # ECO_ROUTE_GUIDES = incremental (the default) routes the patched nets here,
@@ -777,6 +993,57 @@ if {$scope eq "changed" && $guides ne "incremental"} {
   if {$left > 0 && $scope eq "changed"} {
     set left [reroute_marked $drc_report $::env(ROUTE_REROUTE_ITERATIONS)]
     puts "Router violations left after the retries: $left"
+  }
+
+  # Markers that the retries leave sit where pins crowd (E27: five shorts
+  # and spacing faults within 15 um, among lane selects, a donor and base
+  # nets). Every signal net with a pin within ECO_MARKER_REACH of a marker
+  # is routed again with them.
+  for {set round 1} {$left > 0 && $scope eq "changed" && $round <= 2} {incr round} {
+    set reach [ord::microns_to_dbu $::env(ECO_MARKER_REACH)]
+    set boxes {}
+    foreach marker [drc_markers $drc_report] {
+      lassign [lindex $marker 1] x0 y0 x1 y1
+      lappend boxes [list [expr {[ord::microns_to_dbu $x0] - $reach}] [expr {[ord::microns_to_dbu $y0] - $reach}] \
+                          [expr {[ord::microns_to_dbu $x1] + $reach}] [expr {[ord::microns_to_dbu $y1] + $reach}]]
+    }
+    global_route -start_incremental
+    set ripped 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set near 0
+      foreach iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$pin xMax] >= $x0 && [$pin xMin] <= $x1 && [$pin yMax] >= $y0 && [$pin yMin] <= $y1} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          break
+        }
+      }
+      if {$near} {
+        odb::dbWire_destroy [$net getWire]
+        set first [lindex [$net getITerms] 0]
+        if {[[$first getInst] isDoNotTouch]} {
+          [$first getInst] setDoNotTouch 0
+          mark_for_route $net
+          [$first getInst] setDoNotTouch 1
+        } else {
+          mark_for_route $net
+        }
+        incr ripped
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_REROUTE_ITERATIONS) -verbose 1
+    set left [llength [drc_markers $drc_report]]
+    puts "Marker round $round: $ripped nets near the markers routed again, $left router violations left"
   }
   if {![design_is_routed -verbose]} {
     error "nets left unrouted"

@@ -41,10 +41,14 @@ foreach inst [$block getInsts] {
     dict set final_cells [$inst getName] [[$inst getMaster] getName]
   }
 }
+# Diodes are counted apart, as sign-off's goal leaves them out
 set new_count 0
+set diodes 0
 set resized 0
 dict for {name master} $final_cells {
-  if {![dict exists $start_cells $name]} {
+  if {![dict exists $start_cells $name] && $master eq $::env(DIODE_CELL)} {
+    incr diodes
+  } elseif {![dict exists $start_cells $name]} {
     incr new_count
   } elseif {[dict get $start_cells $name] ne $master} {
     incr resized
@@ -56,7 +60,7 @@ dict for {name master} $start_cells {
     incr gone
   }
 }
-puts "Cells added $new_count, removed $gone, resized $resized (budget $::env(ECO_CELL_BUDGET))"
+puts "Cells added $new_count, diodes added $diodes, removed $gone, resized $resized (budget $::env(ECO_CELL_BUDGET))"
 if {$new_count > $::env(ECO_CELL_BUDGET)} {
   error "the ECO adds $new_count cells, over its budget of $::env(ECO_CELL_BUDGET)"
 }

@@ -430,6 +430,14 @@ def build(netlist, functions, patch):
     for lane in range(1, LANES):
         patch.logic.append(f"  assign lane_open[{lane}] = {{term_group, 4'd{lane}}} <= last_column;")
 
+    # Each lane select reaches the 12 multiplexers of its lane in all four
+    # bank groups. On its decoder's gate (a _4 at most) it carried up to
+    # 1,000 fF, with 6.6 ns of slew (E26).
+    for lane in range(1, LANES):
+        patch.logic.append(f"  wire lane_select_{lane};")
+        patch.logic.append(f"  sky130_fd_sc_hd__buf_12 select_buffer_{lane} (.A(lane_open[{lane}]), "
+                           f".X(lane_select_{lane}));")
+
     # A masked lane loads lane 0's word. The multiplexers are placed as cells,
     # one per word bit, since the mapper would build each from two gates, and
     # each sits beside its register. Placed by their nets (E08, E09), they
@@ -454,7 +462,7 @@ def build(netlist, functions, patch):
                 patch.outputs[port] = [(inst, "D")]
                 patch.anchored.append(port)
                 patch.logic.append(f"  sky130_fd_sc_hd__mux2_1 lane_{lane}_{bank}_{bit} (.A0(donor_strong_{bank}_{bit}), "
-                                   f".A1(delay_{lane}_{bank}_{bit}), .S(lane_open[{lane}]), .X({port}));")
+                                   f".A1(delay_{lane}_{bank}_{bit}), .S(lane_select_{lane}), .X({port}));")
 
     # Image FIFO write, skip and row mark
     found = matching_nets(sim, sim.q("u_output_stage.valid_stage[8]") & sim.q("u_output_stage.q_stage[8]"))

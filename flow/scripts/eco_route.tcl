@@ -24,6 +24,7 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] route_clean.tcl]
 source [file join [file dirname [info script]] guides.tcl]
+source [file join [file dirname [info script]] eco_guide_file.tcl]
 set folder $::env(BUILD_DIR)
 set mode $::env(ECO_ROUTE_GUIDES)
 
@@ -49,50 +50,15 @@ if {$mode eq "held"} {
   set_adjustment
   global_route -allow_congestion -verbose -congestion_report_file $folder/reports/eco_congestion.rpt
 } elseif {$mode eq "alone"} {
-  # Guide file: a net's name, then "(", a line "x1 y1 x2 y2 layer" for each
-  # box, and ")". Only the nets without wires take the new guides.
-  set file [open $folder/patch/eco_guides.txt]
-  set net ""
-  set boxes 0
-  set nets 0
-  while {[gets $file line] >= 0} {
-    set line [string trim $line]
-    if {$line eq "(" || $line eq ""} {
-      continue
+  # Only the nets without wires take the new guides
+  set names {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+      lappend names [$net getName]
     }
-    if {$line eq ")"} {
-      set net ""
-      continue
-    }
-    if {$net eq ""} {
-      set net [$block findNet $line]
-      if {$net eq "NULL"} {
-        error "guide file names no net of the database: $line"
-      }
-      # The file holds every net's guides; a net with wires keeps its own
-      if {[$net getWire] ne "NULL"} {
-        set net "skip"
-        continue
-      }
-      $net clearGuides
-      incr nets
-      continue
-    }
-    if {$net eq "skip"} {
-      continue
-    }
-    lassign $line x1 y1 x2 y2 layer_name
-    set layer [$tech findLayer $layer_name]
-    if {$layer eq "NULL" || ![string is integer -strict $x1] || ![string is integer -strict $y2]} {
-      error "guide line not understood: $line"
-    }
-    set box [odb::Rect]
-    $box init $x1 $y1 $x2 $y2
-    odb::dbGuide_create $net $layer $layer $box 0
-    incr boxes
   }
-  close $file
-  puts "Guides of the patched nets: $boxes boxes on $nets nets"
+  set boxes [read_net_guides $folder/patch/eco_guides.txt $names]
+  puts "Guides of the patched nets: $boxes boxes on [llength $names] nets"
 } else {
   error "ECO_ROUTE_GUIDES is '$mode', not held or alone"
 }
