@@ -75,6 +75,17 @@ T01 and the kit's KLayout deck from R01 on.
    E21    E20, lane 0 donors with buf_8     slack only   -17.72   -3979    n/a      n/a       n/a    300 cells added
    R19    release 1.1, both revisions       sign-off     +0.087   0.00     +0.040   0         0      586,180 um2
    E22    R19's ECO, the kit's diodes       detailed rt  n/a      n/a      n/a      n/a       n/a    282 cells, 587 diodes
+   E23    ECO, neighbours routed again      slack only   -8.85    -641.7   +0.040   n/a       0      282 cells added
+   E24    E23 at a reach of 50 um           detailed rt  n/a      n/a      n/a      n/a       0      282 cells added
+   E25    ECO, box guides, diode a gate     slack only   -4.17    -221.0   +0.040   n/a       0      282 cells, 93 diodes
+   E26    E25 and the base's guides         slack only   -4.01    -206.8   +0.040   n/a       0      282 cells, 76 diodes
+   E27    E26, open nets routed alone       detailed rt  n/a      n/a      n/a      n/a       5      282 cells added
+   E28    E27 with select buffers           detailed rt  n/a      n/a      n/a      n/a       n/a    297 cells added
+   E29    E26, select buffers, sizing       slack only   -1.43    -23.35   +0.041   n/a       0      297 cells, 96 diodes
+   E30    E29, open nets routed alone       detailed rt  n/a      n/a      n/a      n/a       n/a    297 cells added
+   E31    E30, gates pulled to base         detailed rt  n/a      n/a      n/a      n/a       n/a    297 cells added
+   E32    E29, gates pulled to base         slack only   -3.07    -99.01   +0.040   n/a       0      297 cells, 92 diodes
+   R20    ECO of 84cd00c, sign-off         sign-off     -1.43    -23.35   +0.041   n/a       0      590,130 um2
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
@@ -147,3 +158,14 @@ round on R19's routed database; its router was left with 85 violations
 (E14 record, section 6). R19's are the base revision's sign-off at
 ``d1afa28`` on R18's stages; the zone-width revision's figures of the same
 run are in the R19 record.
+E23 to E32 are trials of the ECO stage on R18's database; the figures of
+E23, E25, E26, E29 and E32 are ``signoff run --only
+slack,electrical,antenna``, which is no sign-off, and the DRC column is the
+router's own count. E24, E28, E30 and E31 were stopped in the antenna round
+or the detailed route, and E27 kept five router markers (E23 record).
+R20 is ``make eco``, ``make eco-views``, ``signoff run
+signoff/nakusp_tfm_eco.toml -j 8 --record``, the scan shift simulation and
+``make cycle-compare`` at ``84cd00c`` on R18's stages; its figures are the
+zone-width revision's (SIGNOFF OPEN: antenna, slack and electrical open),
+its final DEF equals E29's, and ``signoff.csv`` holds them for that
+revision (E23 record, section 4).

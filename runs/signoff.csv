@@ -26,18 +26,18 @@ nakusp_tfm_eco,bench_lanes,16
 nakusp_tfm_eco,bench_narrow_coherence_cycles,6168
 nakusp_tfm_eco,bench_narrow_coherence_refetches,24
 nakusp_tfm_eco,bench_narrow_frame_cycles,121196
-nakusp_tfm_eco,cell_area_um2,589585
+nakusp_tfm_eco,cell_area_um2,590126
 nakusp_tfm_eco,coherence_fetch_lane_cycles,98304
 nakusp_tfm_eco,core_area_um2,9.66712e+06
 nakusp_tfm_eco,die_area_um2,9.80185e+06
-nakusp_tfm_eco,eco_cells_changed,282
+nakusp_tfm_eco,eco_cells_changed,297
 nakusp_tfm_eco,excepted_endpoints,642
 nakusp_tfm_eco,exceptions,13
-nakusp_tfm_eco,hold_slack_ns,0.04039
+nakusp_tfm_eco,hold_slack_ns,0.040563
 nakusp_tfm_eco,max_delays_ns,12.5
 nakusp_tfm_eco,period_ns,12.5
-nakusp_tfm_eco,power_mw,138.883
-nakusp_tfm_eco,setup_slack_ns,-8.60196
+nakusp_tfm_eco,power_mw,138.85
+nakusp_tfm_eco,setup_slack_ns,-1.42637
 nakusp_tfm_eco,synth_cells,37975
 nakusp_tfm_eco,timed_endpoints,38759
-nakusp_tfm_eco,wire_length_um,4.04753e+06
+nakusp_tfm_eco,wire_length_um,3.96059e+06
