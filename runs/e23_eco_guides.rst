@@ -156,6 +156,12 @@ from the ``write_column`` registers, whose ``sdfrtp_1`` outputs carry up to
 pins of two lanes (4.41 ns), whose selects, each now behind a ``buf_12``,
 are still routed round the sign banks.
 
+E33 is R20's stage with ``ECO_ALONE_GUIDES=1`` at 8 threads, beside the
+CI run of ``f136923``: the same 31 nets on a route of their own, the marker
+rounds in place. Its detailed router went 7,636, 2,862, 2,362 ... 417 ...
+163, 161 markers over 15 passes in about 42 minutes, the same sequence as
+E30, and was stopped there, before its retries and marker rounds.
+
 5 Open
 ======
 

@@ -86,6 +86,7 @@ T01 and the kit's KLayout deck from R01 on.
    E31    E30, gates pulled to base         detailed rt  n/a      n/a      n/a      n/a       n/a    297 cells added
    E32    E29, gates pulled to base         slack only   -3.07    -99.01   +0.040   n/a       0      297 cells, 92 diodes
    R20    ECO of 84cd00c, sign-off         sign-off     -1.43    -23.35   +0.041   n/a       0      590,130 um2
+   E33    R20, open nets routed alone       detailed rt  n/a      n/a      n/a      n/a       161    297 cells added
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
@@ -162,7 +163,8 @@ E23 to E32 are trials of the ECO stage on R18's database; the figures of
 E23, E25, E26, E29 and E32 are ``signoff run --only
 slack,electrical,antenna``, which is no sign-off, and the DRC column is the
 router's own count. E24, E28, E30 and E31 were stopped in the antenna round
-or the detailed route, and E27 kept five router markers (E23 record).
+or the detailed route, and E27 kept five router markers; E33 was stopped
+at 161 after 15 passes (E23 record).
 R20 is ``make eco``, ``make eco-views``, ``signoff run
 signoff/nakusp_tfm_eco.toml -j 8 --record``, the scan shift simulation and
 ``make cycle-compare`` at ``84cd00c`` on R18's stages; its figures are the

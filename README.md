@@ -187,8 +187,8 @@ Makefile), because the placer and the repairs give other results at another
 count. Run R01 was synthesized with 4 and laid out with 8, so it does not
 repeat exactly from a clean checkout. `make ci` runs the sign-off checks
 beside the flow to the placed database; `.ci/run` in a clean clone of commit
-`d1afa28` with an empty HOME printed `CI: 6 passed, 0 failed` in 38.1 min
-at low priority beside R19's sign-off steps (26.2 min alone at `d24d28b`, 28.8 min at `d473093` beside R17b's ECO sign-off, 28.1 min at `001b991` beside R16's ECO step, 25.0 min at `9487064` at low priority beside R15's layout step, 22.2 min alone at `7920540`, 26.0 min at `6b301bf` at low priority beside R13b's sign-off step, 29.7 min at `19567f7` beside
+`f136923` with an empty HOME printed `CI: 6 passed, 0 failed` in 30 min
+at low priority beside trial E33 (38.1 min at `d1afa28` beside R19's sign-off steps, 26.2 min alone at `d24d28b`, 28.8 min at `d473093` beside R17b's ECO sign-off, 28.1 min at `001b991` beside R16's ECO step, 25.0 min at `9487064` at low priority beside R15's layout step, 22.2 min alone at `7920540`, 26.0 min at `6b301bf` at low priority beside R13b's sign-off step, 29.7 min at `19567f7` beside
 R12b's ECO route, 28.1 min at
 `1afb070` beside R12's fast-corner round, 29.9 min at `ec435ba`, about 23 min alone at
 `38eeced`, 33 min at R01). The zone-width revision and the
