@@ -86,15 +86,16 @@ there, and every SRAM's ``vccd1`` and ``vssd1`` are on ``VDD`` and ``VSS``.
 The block's static drop, with 6 mW charged to each SRAM, is held within 3%
 per rail from the trunks. The chip grid's own drop down to the trunks comes on
 top of it and must be budgeted at the top level. Power at the typical corner
-over the sustained workload is given by the sign-off run (runs/index.rst).
+over the sustained workload is given by the sign-off run in the run records.
 
 4 Clocks and resets
 ===================
 
 ``core_clk`` and ``acq_clk`` enter on the top edge, each into a trunk of
 buffers inside the block (specification, section 2.3). ``s_axil_aclk`` is an
-output, ``core_clk`` divided by two, and clocks the AXI4-Lite master. The
-port budgets count from the mean clock arrival at the block's registers, and
+output that clocks the AXI4-Lite master. It is ``core_clk`` divided by two,
+high for 6.25 ns, one ``core_clk`` high phase, and low for 18.75 ns. The port
+budgets count from the mean clock arrival at the block's registers, and
 the AXI4-Lite budgets from ``s_axil_aclk`` at its pin. ``acq_clk`` is
 asynchronous to ``core_clk``. The three resets are asynchronous inputs, each
 synchronized inside the block, and their minimum lengths are in the

@@ -16,23 +16,23 @@ from the block.
 
 .. table::
 
-   ==================  =====  =====  ==============  =========================================
-   Port                Dir    Width  Clock           Function
-   ==================  =====  =====  ==============  =========================================
-   ``core_clk``        in     1                      core clock, 80 MHz
-   ``core_rst_n``      in     1      async           core reset, active low
-   ``acq_clk``         in     1                      acquisition clock, 40 MHz
-   ``acq_rst_n``       in     1      async           acquisition reset, active low
-   ``cfg_rst_n``       in     1      async           configuration reset, active low
-   ``s_axil_aclk``     out    1                      AXI4-Lite clock, ``core_clk`` / 2
-   ``s_acq_tdata``     in     64     ``acq_clk``     four samples of one channel
-   ``s_acq_tuser``     in     2      ``acq_clk``     bit 0 first beat of a transmit, bit 1 first beat of a frame
-   ``s_acq_tlast``     in     1      ``acq_clk``     last beat of a transmit
+   ==================  =====  =====  ===============  =========================================
+   Port                Dir    Width  Clock            Function
+   ==================  =====  =====  ===============  =========================================
+   ``core_clk``        in     1                       core clock, 80 MHz
+   ``core_rst_n``      in     1      async            core reset, active low
+   ``acq_clk``         in     1                       acquisition clock, 40 MHz
+   ``acq_rst_n``       in     1      async            acquisition reset, active low
+   ``cfg_rst_n``       in     1      async            configuration reset, active low
+   ``s_axil_aclk``     out    1                       AXI4-Lite clock, ``core_clk`` / 2
+   ``s_acq_tdata``     in     64     ``acq_clk``      four samples of one channel
+   ``s_acq_tuser``     in     2      ``acq_clk``      bit 0 first beat of a transmit, bit 1 first beat of a frame
+   ``s_acq_tlast``     in     1      ``acq_clk``      last beat of a transmit
    ``s_acq_tvalid``    in     1      ``acq_clk``
    ``s_acq_tready``    out    1      ``acq_clk``
-   ``m_img_tdata``     out    32     ``core_clk``    one pixel
-   ``m_img_tuser``     out    1      ``core_clk``    first beat of a frame
-   ``m_img_tlast``     out    1      ``core_clk``    last beat of a row
+   ``m_img_tdata``     out    32     ``core_clk``     one pixel
+   ``m_img_tuser``     out    1      ``core_clk``     first beat of a frame
+   ``m_img_tlast``     out    1      ``core_clk``     last beat of a row
    ``m_img_tvalid``    out    1      ``core_clk``
    ``m_img_tready``    in     1      ``core_clk``
    ``s_axil_awaddr``   in     12     ``s_axil_aclk``
@@ -52,21 +52,22 @@ from the block.
    ``s_axil_rresp``    out    2      ``s_axil_aclk``
    ``s_axil_rvalid``   out    1      ``s_axil_aclk``
    ``s_axil_rready``   in     1      ``s_axil_aclk``
-   ``scan_in``         in     8      test clocks     scan chain inputs
-   ``scan_out``        out    8      test clocks     scan chain outputs
-   ``scan_en``         in     1      test clocks     scan shift enable
-   ``test_mode``       in     1      static          test mode
-   ==================  =====  =====  ==============  =========================================
+   ``scan_in``         in     8      test clocks      scan chain inputs
+   ``scan_out``        out    8      test clocks      scan chain outputs
+   ``scan_en``         in     1      test clocks      scan shift enable
+   ``test_mode``       in     1      static           test mode
+   ==================  =====  =====  ===============  =========================================
 
 In functional use ``test_mode`` and ``scan_en`` are held at 0. ``scan_out`` is
 0 in functional use only after scan insertion has connected it; in the RTL it
 is tied to 0.
 
 The AXI4-Lite port is timed against ``s_axil_aclk`` at its pin. It is
-``core_clk`` divided by two inside the block, with a high phase of one
-``core_clk`` period, and the AXI4-Lite master must be clocked by it. The
-master's ``s_axil_aclk`` is the only clock of that interface; there is no
-``s_axil_aresetn`` pin, and ``cfg_rst_n`` takes its place.
+``core_clk`` divided by two inside the block, high for 6.25 ns, one
+``core_clk`` high phase, and low for 18.75 ns. The AXI4-Lite master must be
+clocked by it. The master's ``s_axil_aclk`` is the only clock of that
+interface; there is no ``s_axil_aresetn`` pin, and ``cfg_rst_n`` takes its
+place.
 
 2 Stream formats
 ================
@@ -80,15 +81,15 @@ beat are given below.
 
 .. table::
 
-   ============================  ==============================================================
+   ============================  ======================================================
    Field                         Content
-   ============================  ==============================================================
+   ============================  ======================================================
    ``tdata[16k+7:16k]``          I of sample 4j + k of the channel, two's complement (k = 0..3)
    ``tdata[16k+15:16k+8]``       Q of sample 4j + k, two's complement
    ``tuser[0]``                  1 on beat 0 of every transmit
    ``tuser[1]``                  1 on beat 0 of transmit 0 (with ``tuser[0]``)
    ``tlast``                     1 on beat 511 of every transmit
-   ============================  ==============================================================
+   ============================  ======================================================
 
 Here j is the beat number within the channel (0 to 31). A sample counts as
 negative when its sign bit is 1, so a sample of 0 is positive.
@@ -180,10 +181,10 @@ therefore the largest number of windows that any bank needs.
 
 The coherence pass of a zone of R rows takes exactly
 R x (32 / ``LANES``) x 64 + refetches fetch cycles, counted from the first
-sign-bank fetch to the last. With ``m_img_tready`` held high it has no other
-cycle. A group whose pixels would not fit in the image FIFO waits before its
-first fetch, and those waiting cycles are counted in ``COH_CYCLES`` but not in
-``REFETCHES``.
+sign-bank fetch to the last. At 8 and 16 lanes, with ``m_img_tready`` held
+high, it has no other cycle. A group whose pixels would not fit in the image
+FIFO waits before its first fetch, and those waiting cycles are counted in
+``COH_CYCLES`` but not in ``REFETCHES``.
 
 3.5 Amplitude pass
 ------------------
@@ -196,24 +197,37 @@ rows, 6144 for the full zone, from its first transmit-buffer read to its last.
 ================
 
 The engine is idle after a core reset, and starts a frame on a beat with
-``tuser[1]`` set while ``CTRL.enable`` is 1. It copies the ``ZONE`` register at
-that beat and uses the copy for the whole frame, so a ``ZONE`` write during a
-frame takes effect at the next frame.
+``tuser[1]`` set while ``CTRL.enable`` is 1. It copies the ``ZONE`` register
+when it takes that beat from the acquisition FIFO and uses the copy for the
+whole frame, so a ``ZONE`` write during a frame takes effect at the next
+frame.
 
-For each transmit the 512 beats are stored; ``s_acq_tready`` then stays low
-while the amplitude pass runs. After transmit 15 the coherence pass runs and
-the image is sent. Beats of the next frame wait in the acquisition FIFO,
-with ``s_acq_tready`` low, until the last beat of the image has been taken.
-The frame then counts in ``FRAMES``.
+For each transmit the 512 beats are stored. The acquisition FIFO then takes
+up to 8 beats of the next transmit, and ``s_acq_tready`` stays low until the
+amplitude pass has ended. After transmit 15 the coherence pass runs and the
+image is sent. With ``m_img_tready`` high the first image beat is offered at
+most 128 N + G + 80 ``core_clk`` cycles after the last beat of transmit 15 is
+accepted, N being the zone's rows and G the first lane group's fetch cycles
+(section 3.4). Beats of the next frame wait in the acquisition FIFO, which
+takes up to 8 of them, and ``s_acq_tready`` then stays low until the last
+beat of the image has been taken. ``FRAMES``, ``STATUS.busy`` and the pass
+figures then change within 4 ``core_clk`` cycles (section 9.2 for a narrow
+frame).
 
 A beat is out of order when its ``tuser[0]`` is not 1 on beat 0 of a
 transmit, or is 1 elsewhere; when ``tuser[1]`` is 1 on any beat other than
 beat 0 of transmit 0, or 0 there; or when ``tlast`` is not 1 exactly on beat
 511. An out-of-order beat aborts the frame: it counts in ``ABORTS``, sets
 ``STATUS.aborted``, and the frame gives no image. Beats are then dropped until
-one with ``tuser[1]`` set, which starts a new frame; the aborting beat itself
-starts one if it carries ``tuser[1]``. While the engine is idle, beats without
-``tuser[1]`` are dropped without counting.
+one with ``tuser[1]`` set, which starts a new frame if it is a valid first
+beat (``tuser`` 3, ``tlast`` 0), and the aborting beat itself starts one on
+the same terms. A beat with ``tuser[1]`` that is not a valid first beat starts
+no frame and counts one abort of its own, so inside a frame it counts two.
+With ``CTRL.enable`` at 0, a beat with ``tuser[1]`` that arrives inside a
+frame aborts the frame and waits in the acquisition FIFO until
+``CTRL.enable`` is set, when it starts its frame or counts its own abort.
+While the engine is idle, beats without ``tuser[1]`` are dropped without
+counting.
 
 Once the last beat of transmit 15 has been stored, nothing aborts the frame
 but a core reset: the remaining passes finish and the whole image is sent.
@@ -234,20 +248,23 @@ writes.
 
 .. table::
 
-   ===============  ===========  ======  ====================================================
-   Address          Name         Access  Content
-   ===============  ===========  ======  ====================================================
-   0x000            ``ID``       RO      [7:0] ``LANES``, [15:8] revision (0), [31:16] 0x4E54
-   0x004            ``CTRL``     RW      [0] enable, reset value 0
-   0x008            ``STATUS``   RO/W1C  [0] busy, [1] aborted (write 1 to clear)
-   0x00C            ``ZONE``     RW      [5:0] first row, [13:8] row count, [21:16] reserved
-   0x010            ``FRAMES``   RO      frames completed since the core reset, modulo 2^32
-   0x014            ``ABORTS``   RO      frames aborted since the core reset, modulo 2^32
-   0x018            ``AMP_CYCLES``  RO   longest amplitude pass of the last completed frame
-   0x01C            ``COH_CYCLES``  RO   coherence pass of the last completed frame
-   0x020            ``REFETCHES``   RO   refetches of the last completed frame
-   0x800 to 0xFFC   table        RW      delay-table words 0 to 511, word = address[10:2]
-   ===============  ===========  ======  ====================================================
+   ==============  ==============  ======  ====================================================
+   Address         Name            Access  Content
+   ==============  ==============  ======  ====================================================
+   0x000           ``ID``          RO      [7:0] ``LANES``, [15:8] revision (0), [31:16] 0x4E54
+   0x004           ``CTRL``        RW      [0] enable, reset value 0
+   0x008           ``STATUS``      RO/W1C  [0] busy, [1] aborted (write 1 to clear)
+   0x00C           ``ZONE``        RW      [5:0] first row, [13:8] row count, [21:16] reserved
+   0x010           ``FRAMES``      RO      frames completed since the core reset, modulo 2^32
+   0x014           ``ABORTS``      RO      aborts since the core reset (section 4), modulo 2^32
+   0x018           ``AMP_CYCLES``  RO      longest amplitude pass of the last completed frame
+   0x01C           ``COH_CYCLES``  RO      coherence pass of the last completed frame
+   0x020           ``REFETCHES``   RO      refetches of the last completed frame
+   0x800 to 0xFFC  table           RW      delay-table words 0 to 511, word = address[10:2]
+   ==============  ==============  ======  ====================================================
+
+A register access is answered on the second ``s_axil_aclk`` edge after its
+acceptance, a table access on the fifth, plus the wait of section 7.
 
 Register writes take the whole word and ignore ``s_axil_wstrb``; table writes
 use it as a byte mask. Fields that are not listed read 0 and ignore writes.
@@ -267,13 +284,13 @@ layout is given below.
 
 .. table::
 
-   ============  ================================================================
+   ============  ========================================================
    Word          Content
-   ============  ================================================================
+   ============  ========================================================
    0 to 383      D(o, y) for row y = word >> 3 and o = 4 (word & 7) + byte lane
    384 to 416    E[i] for i = 4 (word - 384) + byte lane, i = 0..128
    417 to 511    not used by the engine, readable and writable
-   ============  ================================================================
+   ============  ========================================================
 
 Byte lane n of a word is bits 8n+7:8n. Table contents are not initialized by
 any reset and survive every reset.
@@ -286,21 +303,23 @@ any reset and survive every reset.
 
 Each reset pin is synchronized to its own clock for both assertion and
 release, so every register changes on a clock edge. Clocks must run during a
-reset. The effect of each reset alone is given below.
+reset. ``acq_clk`` may stop between beats at other times. The effect of each
+reset alone is given below.
 
 .. table::
 
-   ===============  ===============  ================================================================
-   Reset            Minimum length   Effect
-   ===============  ===============  ================================================================
-   ``core_rst_n``   16 ``core_clk``  engine, ingest, output stage, image FIFO, ``CTRL``, ``ZONE``
-                                     and counters to reset values; acquisition FIFO emptied;
-                                     ``m_img_tvalid`` low; AXI4-Lite port accepts nothing
-   ``acq_rst_n``    8 ``acq_clk``    acquisition FIFO emptied; a frame before the end of its
-                                     transmit 15 is aborted without counting in ``ABORTS``
-   ``cfg_rst_n``    4 ``s_axil_aclk`` AXI4-Lite transfer in progress abandoned; registers,
-                                     engine and tables unchanged
-   ===============  ===============  ================================================================
+   ==============  =================  ================================================================
+   Reset           Minimum length     Effect
+   ==============  =================  ================================================================
+   ``core_rst_n``  16 ``core_clk``    engine, ingest, output stage, image FIFO, ``CTRL``, ``ZONE`` and
+                   and 8 ``acq_clk``  counters to reset values; acquisition FIFO emptied;
+                                      ``m_img_tvalid`` low; AXI4-Lite port accepts nothing
+   ``acq_rst_n``   8 ``acq_clk``      acquisition FIFO emptied; a frame before the end of its
+                                      transmit 15 is aborted without counting in ``ABORTS`` or
+                                      setting ``STATUS.aborted``
+   ``cfg_rst_n``   4 ``s_axil_aclk``  AXI4-Lite transfer in progress abandoned; registers, engine and
+                                      tables unchanged
+   ==============  =================  ================================================================
 
 ``s_axil_aclk`` keeps running through every reset. A core reset may lengthen
 one of its periods by one ``core_clk`` period at its start and one at its
@@ -319,8 +338,8 @@ No port accepts a transfer while the logic behind it is in reset.
 - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low from
   at most 3 ``s_axil_aclk`` edges after either ``cfg_rst_n`` or
   ``core_rst_n`` falls, until both have been released for 4 ``s_axil_aclk``
-  edges. ``s_axil_bvalid`` and ``s_axil_rvalid`` are low during a
-  configuration reset.
+  edges. ``s_axil_bvalid`` and ``s_axil_rvalid`` are low from at most 3
+  ``s_axil_aclk`` edges after ``cfg_rst_n`` falls until its release.
 - ``m_img_tvalid`` is low from at most 3 ``core_clk`` edges after
   ``core_rst_n`` falls.
 
@@ -334,7 +353,8 @@ A table access accepted before a core reset and not finished when it
 arrives gets a SLVERR response; a read returns 0, and a write changes no
 word or the whole addressed word. A configuration reset drops the response of
 a transfer in progress; its table write, if any, is done whole or not at all.
-An acquisition beat accepted before a reset is lost with the FIFO.
+An acquisition beat accepted before ``s_acq_tready`` falls in a reset is
+lost with the FIFO.
 
 7 Requests on one resource
 ==========================
@@ -347,8 +367,10 @@ are listed below.
    ===================================================  =================================================
    Case                                                 Outcome
    ===================================================  =================================================
-   read and write offered in the same cycle             the read is served first
-   read and write of one address back to back           each sees the result of the one before it
+   read and write accepted on the same edge (a write    the read is served first, whichever was offered
+   is accepted once both its address and its data are)  first
+   transfers accepted on different edges                served in the order of acceptance, so a read
+                                                        sees every write accepted before it
    AXI4-Lite write address before its data, or after    both orders are accepted
    table access while the engine reads the table        the engine reads first; the access waits at
                                                         most 16 ``core_clk`` cycles

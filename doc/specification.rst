@@ -32,7 +32,8 @@ sizing parameter of the top. It must divide 32 and is 8, 16 or 32.
    Amplitude unit        ``nakusp_amplitude_unit``       4 cycles per pixel per transmit
    Coherence unit        ``nakusp_coherence_unit``       64 fetch cycles per lane group plus refetches
    Output stage          ``nakusp_output_stage``         2 table lookups per pixel, FIFO of 2 ``LANES``
-   Register block        ``nakusp_reg_block``            1 transfer per 3 ``s_axil_aclk`` cycles
+   Register block        ``nakusp_reg_block``            1 register transfer per 3 ``s_axil_aclk``
+                                                         cycles, 1 table transfer per 6
    Clock divider         ``nakusp_clock_divider``        ``core_clk`` / 2
    Reset synchronizers   ``nakusp_reset_sync``           one per domain
    ====================  ==============================  ===============================================
@@ -161,9 +162,10 @@ the output stage's latency of about 16 cycles, and groups then wait even with
 block is built at 16 lanes, where this does not occur.
 
 The register block answers every AXI4-Lite transfer from registers, so no
-port input reaches a port output through logic. A transfer therefore takes
-three ``s_axil_aclk`` cycles instead of one, which the table and register
-traffic of a frame allows for easily.
+port input reaches a port output through logic. A register transfer therefore
+takes three ``s_axil_aclk`` cycles and a table transfer six, plus the wait of
+the interface document, section 7. The table and register traffic of a frame
+allows for this easily.
 
 2 Clocks and resets
 ===================
