@@ -69,15 +69,15 @@
       "+test=workload",
       "+test=registers",
       "+test=malformed",
+      "+test=disabled_cut",
+      "+test=abort_flag",
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_acq",
       "+test=reset_cfg",
       "+test=reset_all",
       "+test=reset_sweep",
-      "+test=steep",
-      "+test=extreme",
-      "+test=refetch"
+      "+test=cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,4 +41,14 @@ set_multicycle_path -hold 2 -end -from [get_ports {scan_en test_mode}]
 # ============================================================================
 
 source $constraints_folder/resets.tcl
+
+# With test_mode at 1 the tester drives each reset pin against its domain's
+# clock, through the bypass to every register of the domain, and the shift
+# mode times its removal from the earliest input delay that the port
+# constraints of that mode give. The flow takes the same earliest delay, so
+# that its hold repair covers those paths; into the synchronizers' first
+# stages the check is kept too, where it costs at most a delay cell.
+set_input_delay -min 0.0 {*}[at_mean_arrival core_clk] [get_ports core_rst_n]
+set_input_delay -min 0.0 {*}[at_mean_arrival acq_clk]  [get_ports acq_rst_n]
+set_input_delay -min 0.0 {*}[at_mean_arrival cfg_clk]  [get_ports cfg_rst_n]
 source $constraints_folder/crossings.tcl

@@ -31,4 +31,8 @@ source $constraints_folder/ports_test.tcl
 # ============================================================================
 
 source $constraints_folder/resets.tcl
+
+# With test_mode at 0 a reset pin reaches only its synchronizers' first
+# stages, where a hold check has no meaning for an asynchronous input.
+set_false_path -hold -from [get_ports {core_rst_n acq_rst_n cfg_rst_n}]
 source $constraints_folder/crossings.tcl

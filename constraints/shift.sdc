@@ -12,10 +12,10 @@ source $constraints_folder/clocks_shift.tcl
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# The scan protocol holds every reset inactive through shift, so that no
-# chain is cleared while it loads. Resets are pulsed only in capture, which
-# the functional constraints time.
-set_case_analysis 1 [get_ports {core_rst_n acq_rst_n cfg_rst_n}]
+# The reset pins are left free. With test_mode at 1 each one reaches the
+# reset pins of its domain's registers through the bypass, and the tester
+# drives it against the test clocks in capture, so this mode times its
+# recovery and removal from the input delays of the port constraints.
 
 source $constraints_folder/derates.tcl
 source $constraints_folder/macros.tcl

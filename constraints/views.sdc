@@ -96,4 +96,5 @@ set_output_delay {*}$acq_outside  -min 0.0 [get_ports {scan_out[7]}]
 # ============================================================================
 
 source $constraints_folder/resets.tcl
+set_false_path -hold -from [get_ports {core_rst_n acq_rst_n cfg_rst_n}]
 source $constraints_folder/crossings.tcl

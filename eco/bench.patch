@@ -119,22 +119,10 @@
      reg_check(ADDR_FRAMES, frames, {what, ", FRAMES"});
      $display("CHECK %s: %0d image beats matched, %0d mismatched", what,
               u_img.matched - beats, u_img.mismatched - mismatches);
-@@ -697,6 +714,118 @@
-     check_figures(c, name);
+@@ -709,6 +726,106 @@
+     end
    endtask
  
-+  // The three pass cases one after the other, in one run
-+  task automatic test_cases();
-+    string names[] = '{"steep", "extreme", "refetch"};
-+    foreach (names[i]) begin
-+      nakusp_case c = new(names[i]);
-+      if (!c.load()) return;
-+      setup_case(c);
-+      run_frame(c, c.image, {names[i], " frame"}, i + 1);
-+      check_figures(c, names[i]);
-+    end
-+  endtask
-+
 +  // ==========================================================================
 +  // Zone width
 +  // ==========================================================================
@@ -238,7 +226,7 @@
    // ==========================================================================
    // Backpressure
    // ==========================================================================
-@@ -930,12 +1059,14 @@
+@@ -1067,12 +1184,14 @@
      reg_write(ADDR_CTRL, 32'h0, 4'h0);
      reg_check(ADDR_CTRL, 32'h0, "CTRL after a write of 0 with no strobe");
      reg_write(ADDR_ZONE, 32'hFFFF_FFFF);
@@ -256,11 +244,10 @@
  
      // Table with byte strobes
      phase = "table with byte strobes";
-@@ -1506,6 +1637,10 @@
-       "steep":        test_case("steep");
+@@ -1646,6 +1765,9 @@
        "extreme":      test_case("extreme");
        "refetch":      test_case("refetch");
-+      "cases":        test_cases();
+       "cases":        test_cases();
 +      "widths":       test_widths();
 +      "width_switch": test_width_switch();
 +      "narrow_zone":  test_narrow_zone();

@@ -56,18 +56,25 @@ module nakusp_ingest (
   logic [8:0] beat;
   logic       pop;
 
-  assign rd_ready = (receive | (idle & ctrl_enable)) & ~upper_pending;
-  assign pop      = rd_valid & rd_ready;
-
   // Inside a frame a beat with tuser[1] is always out of order, because beat
-  // 0 of transmit 0 is the beat that starts the frame.
+  // 0 of transmit 0 is the beat that starts the frame. Such a beat aborts the
+  // running frame whatever CTRL.enable is; with enable at 0 it is left in the
+  // FIFO, so that it starts its frame, or counts its own abort, once enable
+  // is set.
   logic in_order;
+  logic seen;
+  logic held;
   logic starts;
   logic start_abort;
   logic store;
 
+  assign seen     = rd_valid & receive & ~upper_pending;
+  assign held     = tuser[1] & ~ctrl_enable;
+  assign rd_ready = ((receive & ~held) | (idle & ctrl_enable)) & ~upper_pending;
+  assign pop      = rd_valid & rd_ready;
+
   assign in_order    = (tuser[0] == (beat == 9'd0)) & ~tuser[1] & (tlast == (beat == 9'd511));
-  assign frame_abort = pop & receive & ~in_order;
+  assign frame_abort = seen & ~in_order;
   assign starts      = pop & tuser[1] & ctrl_enable & (idle | frame_abort);
   assign frame_start = starts & tuser[0] & ~tlast;
   assign start_abort = starts & ~frame_start;

@@ -283,7 +283,7 @@ module nakusp_reg_block #(
   // ==========================================================================
 
   logic register_write;
-  logic abort_parity;
+  logic [2:0] abort_copy;
   logic aborted;
 
   assign register_write = write_launch & ~write_table;
@@ -305,16 +305,18 @@ module nakusp_reg_block #(
     end
   end
 
-  // Abort flag. ABORTS steps by one, so its bit 0 changes on every abort. Its
-  // return to zero at a core reset falls inside the reset and is ignored.
+  // Abort flag. ABORTS rises by up to two a core_clk cycle, so by at most
+  // four in a cfg_clk period, and its bits 2:0 then differ from their copy
+  // of the previous cfg_clk edge whenever it has risen. Its return to zero
+  // at a core reset falls inside the reset and is ignored.
   always_ff @(posedge cfg_clk) begin
-    abort_parity <= aborts[0];
+    abort_copy <= aborts[2:0];
   end
 
   always_ff @(posedge cfg_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       aborted <= 1'b0;
-    end else if (aborts[0] != abort_parity) begin
+    end else if (aborts[2:0] != abort_copy) begin
       aborted <= 1'b1;
     end else if (register_write && aw_word[8:0] == STATUS_WORD && w_data[1]) begin
       aborted <= 1'b0;

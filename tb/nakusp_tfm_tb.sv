@@ -697,6 +697,18 @@ module nakusp_tfm_tb;
     check_figures(c, name);
   endtask
 
+  // The three pass cases one after the other, in one run
+  task automatic test_cases();
+    string names[] = '{"steep", "extreme", "refetch"};
+    foreach (names[i]) begin
+      nakusp_case c = new(names[i]);
+      if (!c.load()) return;
+      setup_case(c);
+      run_frame(c, c.image, {names[i], " frame"}, i + 1);
+      check_figures(c, names[i]);
+    end
+  endtask
+
   // ==========================================================================
   // Backpressure
   // ==========================================================================
@@ -864,6 +876,131 @@ module nakusp_tfm_tb;
     run_frame(band, band.image, "good frame after malformed ones", 4);
     reg_check(ADDR_ABORTS, 6, "good frame after malformed ones, ABORTS");
     check_figures(band, "good frame after malformed ones");
+  endtask
+
+  // ==========================================================================
+  // Aborts and CTRL.enable
+  // ==========================================================================
+
+  localparam logic [31:0] ROW_ZONE    = 32'h0000_0114;
+  localparam int          HOLD_CYCLES = 10_000;
+
+  // Frame A is cut while enable is clear, by the next frame's mark or by its
+  // own next beat with tlast inverted, and frame B then waits for enable in
+  // the acquisition FIFO, whose 8 entries bound the beats taken. The wait is
+  // split by register reads, because the watchdog takes 20,000 cycles
+  // without a transfer for a stall.
+  task automatic cut_with_enable_clear(nakusp_case c, logic [33:0] image[$], int sent, bit by_mark,
+                                       ref int aborts, ref int frames);
+    int    limit = by_mark ? 8 : 9;
+    int    taken;
+    string cut   = "an inverted tlast";
+
+    if (by_mark) cut = "the next frame mark";
+    phase = $sformatf("enable cleared after %0d beats, frame cut by %s", sent, cut);
+
+    // Frame A in acquisition
+    reg_write(ADDR_CTRL, 32'h1);
+    send_beats(c, 0, sent - 1);
+    wait_idle();
+    reg_write(ADDR_CTRL, 32'h0);
+
+    // The cut, then frame B
+    u_acq.clear_counts();
+    if (!by_mark) u_acq.push(with_marks(c.acq[sent], c.acq[sent][66:65], ~c.acq[sent][64]));
+    send_frame(c);
+    aborts++;
+
+    // Frame B held
+    expect_silence(phase, HOLD_CYCLES);
+    reg_check(ADDR_ABORTS, aborts, {phase, ", ABORTS with enable clear"});
+    reg_check(ADDR_STATUS, 32'h2,  {phase, ", STATUS with enable clear"});
+    expect_silence(phase, HOLD_CYCLES);
+    taken = u_acq.accepted;
+    check(taken <= limit, $sformatf("%s: %0d beats taken with enable clear, at most %0d expected",
+                                    phase, taken, limit));
+
+    // Frame B in full once enable is set
+    frames++;
+    u_img.expect_beats(image);
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_image(phase, 200_000);
+    core_cycles(16);
+    reg_check(ADDR_FRAMES,     frames, {phase, ", FRAMES"});
+    reg_check(ADDR_ABORTS,     aborts, {phase, ", ABORTS"});
+    reg_check(ADDR_AMP_CYCLES, 128,    {phase, ", AMP_CYCLES for one row"});
+    clear_aborted(phase);
+    $display("CHECK %s: ABORTS %0d, %0d beats taken with enable clear, next frame exact",
+             phase, aborts, taken);
+  endtask
+
+  task automatic test_disabled_cut();
+    nakusp_case  band      = new("band");
+    logic [33:0] row[$];
+    int          further[] = '{1, 511, 4000, 8000};
+    int          aborts    = 0;
+    int          frames    = 0;
+    if (!band.load()) return;
+
+    // First row of the band zone alone
+    setup_case(band);
+    reg_write(ADDR_ZONE, ROW_ZONE);
+    row = band.image[0:COLUMNS - 1];
+
+    cut_with_enable_clear(band, row, 3001, 0, aborts, frames);
+    foreach (further[i]) cut_with_enable_clear(band, row, further[i] + 1, 1, aborts, frames);
+  endtask
+
+  // A frame mark inside a frame aborts it and starts a frame that the same
+  // beat aborts at once, so ABORTS rises by two in one cycle.
+  task automatic test_abort_flag();
+    nakusp_case band      = new("band");
+    int         further[] = '{1, 3000};
+    logic [1:0] marks[]   = '{2'b10, 2'b11};
+    logic       last[]    = '{1'b0, 1'b1};
+    int         aborts    = 0;
+    if (!band.load()) return;
+    setup_case(band);
+
+    // Out-of-order frame mark inside a frame
+    foreach (marks[m])
+      foreach (further[f]) begin
+        int beat = further[f] + 1;
+        phase = $sformatf("tuser %b, tlast %b on beat %0d", marks[m], last[m], beat);
+        send_beats(band, 0, beat - 1);
+        u_acq.push(with_marks(band.acq[beat], marks[m], last[m]));
+        wait_idle();
+        core_cycles(64);
+        aborts += 2;
+        check_abort(phase, aborts);
+        clear_aborted(phase);
+      end
+
+    // Frame marks held with enable clear. Once enable is set they can be
+    // taken on back-to-back core_clk cycles, so ABORTS may rise by two within
+    // one s_axil_aclk period.
+    reg_write(ADDR_CTRL, 32'h0);
+    for (int count = 2; count <= 8; count++) begin
+      phase = $sformatf("%0d frame marks held with enable clear", count);
+      u_acq.clear_counts();
+      for (int i = 0; i < count; i++) u_acq.push(with_marks(band.acq[i + 1], 2'b10, 1'b0));
+      wait_idle();
+      core_cycles(64);
+      check(u_acq.accepted == count, $sformatf("%s: %0d beats taken", phase, u_acq.accepted));
+      reg_check(ADDR_ABORTS, aborts, {phase, ", ABORTS with enable clear"});
+      reg_check(ADDR_STATUS, 32'h0,  {phase, ", STATUS with enable clear"});
+      reg_write(ADDR_CTRL, 32'h1);
+      core_cycles(64);
+      aborts += count;
+      check_abort(phase, aborts);
+      clear_aborted(phase);
+      reg_write(ADDR_CTRL, 32'h0);
+    end
+
+    reg_write(ADDR_CTRL, 32'h1);
+    run_frame(band, band.image, "good frame after the aborts", 1);
+    reg_check(ADDR_ABORTS, aborts, "good frame after the aborts, ABORTS");
+    check_figures(band, "good frame after the aborts");
   endtask
 
   // ==========================================================================
@@ -1497,6 +1634,8 @@ module nakusp_tfm_tb;
       "workload":     test_workload();
       "backpressure": test_backpressure();
       "malformed":    test_malformed();
+      "disabled_cut": test_disabled_cut();
+      "abort_flag":   test_abort_flag();
       "registers":    test_registers();
       "reset_core":   test_reset_core();
       "reset_acq":    test_reset_acq();
@@ -1506,6 +1645,7 @@ module nakusp_tfm_tb;
       "steep":        test_case("steep");
       "extreme":      test_case("extreme");
       "refetch":      test_case("refetch");
+      "cases":        test_cases();
       default:        error($sformatf("unknown test '%s'", test_name));
     endcase
 
