@@ -173,6 +173,23 @@ if {$scope eq "all"} {
     }
   }
   puts "Antenna diodes taken out: $diodes"
+  # After a detailed route the global router places each pin at one of the
+  # detailed router's access points. An SRAM's top-edge pin with its point
+  # in the 0.26 um of the pin below the gcell edge then sits in a gcell
+  # inside the macro, whose edges have no capacity, and this route
+  # overflowed there by 116 on sign_bank_3.dout1 in R21 (0 on the same
+  # placement before the first detailed route). The SRAMs' access points
+  # are dropped, so that the global router takes their pins from the pin
+  # shapes as the first global route did; the detailed router finds its
+  # own points again.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        $iterm clearPrefAccessPoints
+      }
+      [$inst getMaster] clearPinAccess [$inst getPinAccessIdx]
+    }
+  }
   global_route -verbose -congestion_report_file $::env(BUILD_DIR)/reports/${repair_output}_congestion.rpt
   # A whole-block route breaks the antenna rule anew: 542 nets in R05b and
   # 582 in E05 after the router, whose diodes then sent the router back
