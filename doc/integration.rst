@@ -108,10 +108,15 @@ Every register is a scan flop in one of eight chains, each of one clock
 domain (specification, section 3). In the shift mode ``test_mode`` and
 ``scan_en`` are 1 and every clock runs at 25 MHz, with 5 ns input and output
 budgets on the scan ports. ``test_mode`` takes each reset straight from its
-pin, so the tester controls every reset in capture. The three resets must be
-held inactive (high) for the whole of shift, because the shift constraints
-take them as constant and a reset edge during shift would clear the chains.
-The scan shift simulation applies the same protocol.
+pin to every register of its domains, so the tester controls every reset in
+capture. The shift mode times recovery and removal on those paths, with
+each reset pin changing from 0 to 10 ns after the rising edge of its own
+domain's test clock (``core_clk`` for ``core_rst_n``, ``acq_clk`` for
+``acq_rst_n``, ``cfg_clk`` for ``cfg_rst_n``), counted from the clock's
+mean arrival at the domain's registers. The tester must keep its reset
+edges in that window. The three resets must be held inactive (high)
+for the whole of shift, because a reset edge during shift would clear the
+chains. The scan shift simulation applies the same protocol.
 
 6 Antennas and fill
 ===================

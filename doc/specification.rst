@@ -422,3 +422,10 @@ engine's registers in the ``cfg_clk`` domain took the core reset
 asynchronously, ``m_img_tuser`` and ``m_img_tlast`` got a reset, and no
 table request starts while a configuration reset is seen on ``core_clk``.
 The beat trace of the base RTL was matched after these changes.
+
+One change followed the freeze, at commit ``fe644ee``, for two faults
+that the bench tests ``disabled_cut`` and ``abort_flag`` show, in the
+handling of a frame mark while ``CTRL.enable`` is 0 and in
+``STATUS.aborted`` (interface document, section 4). The base revision is
+laid out again from that commit on the same outline, and the zone-width
+ECO is taken on its database.
