@@ -65,7 +65,7 @@ $(eval $(call stage,global_route,$(BUILD_DIR)/hold.stamp $(CONSTRAINTS),$(GLOBAL
 $(eval $(call stage,detail_route,$(BUILD_DIR)/global_route.stamp $(CONSTRAINTS),$(DETAIL_ROUTE_SETTINGS)))
 $(eval $(call stage,route_setup,$(BUILD_DIR)/detail_route.stamp flow/scripts/route_repair.tcl flow/scripts/route_clean.tcl flow/scripts/extract.tcl $(CONSTRAINTS),$(ROUTE_REPAIR_SETTINGS)))
 $(eval $(call stage,route_hold,$(BUILD_DIR)/$(HOLD_INPUT).stamp flow/scripts/route_repair.tcl flow/scripts/route_clean.tcl flow/scripts/extract.tcl $(CONSTRAINTS),$(ROUTE_REPAIR_SETTINGS) HOLD_INPUT))
-$(eval $(call stage,route_touchup,$(BUILD_DIR)/$(TOUCHUP_INPUT).stamp flow/scripts/route_clean.tcl flow/scripts/extract.tcl $(CONSTRAINTS),$(TOUCHUP_SETTINGS)))
+$(eval $(call stage,route_touchup,$(BUILD_DIR)/$(TOUCHUP_INPUT).stamp flow/scripts/route_clean.tcl flow/scripts/guides.tcl flow/scripts/extract.tcl $(CONSTRAINTS),$(TOUCHUP_SETTINGS)))
 $(eval $(call stage,route_electrical,$(BUILD_DIR)/$(ELECTRICAL_INPUT).stamp flow/scripts/route_clean.tcl flow/scripts/diodes.tcl flow/scripts/guides.tcl flow/scripts/extract.tcl $(CONSTRAINTS),$(ELECTRICAL_SETTINGS)))
 $(eval $(call stage,route_antennas,$(BUILD_DIR)/$(ANTENNA_INPUT).stamp flow/scripts/route_clean.tcl flow/scripts/diodes.tcl flow/scripts/guides.tcl $(CONSTRAINTS),$(ROUTE_ANTENNA_SETTINGS)))
 $(eval $(call stage,route_timing,$(BUILD_DIR)/$(TIMING_INPUT).stamp flow/scripts/route_clean.tcl flow/scripts/guides.tcl flow/scripts/extract.tcl $(CONSTRAINTS),$(TIMING_SETTINGS)))

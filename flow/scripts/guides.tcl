@@ -90,6 +90,44 @@ proc short_nets {nets span} {
   return $found
 }
 
+# On a routed database the router can stop with DRT-1231 on a pin of a
+# cell that did not move, whose untouched wires reach it where it has no
+# access point any more (R21's touch-up, u_frame_control.coh_cycles[28]
+# RESET_B). The router is wrapped so that the nets on such pins lose their
+# wires and the route runs again, up to ROUTE_ACCESS_RETRIES times.
+if {[info commands ::detailed_route_once] eq ""} {
+  rename ::detailed_route ::detailed_route_once
+  proc ::detailed_route {args} {
+    set block [ord::get_db_block]
+    for {set attempt 0} {1} {incr attempt} {
+      utl::redirectStringBegin
+      set failed [catch {::detailed_route_once {*}$args} message]
+      set output [utl::redirectStringEnd]
+      puts -nonewline $output
+      if {!$failed} {
+        return
+      }
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+      if {![string match *DRT-1231* $message] || [llength $pins] == 0 ||
+          $attempt >= $::env(ROUTE_ACCESS_RETRIES)} {
+        error $message
+      }
+      foreach {line pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+          error "no cell for pin $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        puts "Pin $pin without access point: [$net getName] loses its wires"
+      }
+    }
+  }
+}
+
 # The nets named in the router's markers lose their wires and are routed
 # again, up to REROUTE_RETRIES times while markers are left. A bounded
 # round of route_timing.tcl in trial T14c stopped at one marker after 24

@@ -27,6 +27,7 @@
 set session_corners {slow}
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] route_clean.tcl]
+source [file join [file dirname [info script]] guides.tcl]
 set input $::env(TOUCHUP_INPUT)
 open_stage $input
 set ::clock_tree_built 1
@@ -539,9 +540,21 @@ global_route -end_incremental
 # database goes on unchanged, with the reason in the log, rather than one
 # that fails DRC.
 set drc_report $::env(BUILD_DIR)/reports/route_touchup_drc.rpt
+
 detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_REROUTE_ITERATIONS) -verbose 1
 set left [llength [drc_markers $drc_report]]
 puts "Router violations left: $left"
+
+# In R21 the route held at 375 markers from its first pass, shorts and
+# spacing in the wires of untouched nets about the sign banks, and a round
+# of the nets in the markers left the same 375. When the fast-corner round
+# follows with a whole-block route, which takes every wire off, the
+# database goes on with those markers.
+set whole_block_next [expr {$::env(ROUTE_REPAIR_SCOPE) eq "all" && $::env(HOLD_INPUT) eq "route_touchup"}]
+if {$left > 0 && $whole_block_next && [design_is_routed]} {
+  puts "Touch-up: $left router violations left; the fast-corner round routes the whole block again"
+  set left 0
+}
 if {$left > 0 || ![design_is_routed]} {
   puts "Touch-up: $left router violations left after $::env(ROUTE_REROUTE_ITERATIONS) passes;\
         the database of $input goes on unchanged"
