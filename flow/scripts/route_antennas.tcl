@@ -199,7 +199,12 @@ if {$markers > 0 || ![design_is_routed]} {
   keep_last_round "$markers router violations after routing [llength $left] nets again"
 }
 set kept ""
-set after [antenna_round $report $drc_report [stage_path route_antennas].before_round$round kept]
+# In R21 the third round's router stopped at once on the guides that the
+# repair saved (DRT-0352, guides congested); the last round's database
+# then goes on as well.
+if {[catch {antenna_round $report $drc_report [stage_path route_antennas].before_round$round kept} after]} {
+  keep_last_round "the router stopped ($after)"
+}
 if {$kept ne ""} {
   file delete $kept
   keep_last_round "its diodes left router violations"
