@@ -547,12 +547,35 @@ def build(netlist, functions, patch):
         value = sim.value(net)
         return 0 if value == target else 1 if value == ~target & sim.mask else None
 
-    late = [(n, same(n, cin)) for n in inputs(d[4]) if same(n, cin) is not None]
-    if len(late) != 1 or len(inputs(d[4])) != 2:
-        raise SystemExit(f"eco_patch: bit 4 of the credit adder is not X4 ^ cin ({inputs(d[4])})")
-    late_net, late_inverted = late[0]
+    def cone_of(net, depth):
+        found, frontier = [], [net]
+        for _ in range(depth):
+            frontier = [n for f in frontier if f in netlist.driver and sim.combinational(netlist.driver[f][0])
+                        for n in inputs(f)]
+            found += [n for n in frontier if n not in found]
+        return found
+
     x4_target = sim.value(d[4]) ^ cin
-    x4_net = next(n for n in inputs(d[4]) if n != late_net)
+    late = [(n, same(n, cin)) for n in inputs(d[4]) if same(n, cin) is not None]
+    if len(late) == 1 and len(inputs(d[4])) == 2:
+        late_net, late_inverted = late[0]
+        x4_net = next(n for n in inputs(d[4]) if n != late_net)
+        late_gate = None
+    else:
+        # The mapper can fold cin's last AND into the gates of bit 4 (R21:
+        # nand2 of nand3 and a21o on credit[3], the low carry and X4). The
+        # patch then builds cin from the low carry and credit[3] itself.
+        cone = cone_of(d[4], 3)
+        q3_net = netlist.pin_net(netlist.register("u_image_fifo.credit[3]"), "Q")
+        carry = [(n, same(n, pop & q[0] & q[1] & q[2] & sim.mask)) for n in cone]
+        carry = [(n, inverted) for n, inverted in carry if inverted is not None]
+        if not carry:
+            raise SystemExit(f"eco_patch: bit 4 of the credit adder is not X4 ^ cin ({inputs(d[4])})")
+        late_net, late_inverted = carry[0][0], 0
+        late_gate = (carry[0][1], q3_net)
+        x4_net = next((n for n in cone if same(n, x4_target) is not None), None)
+        if x4_net is None:
+            raise SystemExit("eco_patch: no X4 net in the cone of credit[4]")
     x4_inverted = same(x4_net, x4_target)
     if x4_inverted is None:
         raise SystemExit("eco_patch: no X4 net at bit 4 of the credit adder")
@@ -568,7 +591,12 @@ def build(netlist, functions, patch):
     if not found:
         raise SystemExit("eco_patch: no X5 net in the cone of credit[5]")
     x5_net, x5_inverted, x5_with_x4 = found[0]
-    patch.input("credit_late", late_net)
+    if late_gate is None:
+        patch.input("credit_late", late_net)
+    else:
+        patch.input("credit_carry", late_net)
+        patch.input("credit_3_late", late_gate[1])
+        patch.logic.append(f"  wire credit_late = {polarity('credit_carry', late_gate[0])} & credit_3_late;")
     patch.input("credit_x4_source", x4_net)
     patch.input("credit_x5_source", x5_net)
     patch.logic.append(f"  wire credit_x4 = {polarity('credit_x4_source', x4_inverted)};")
