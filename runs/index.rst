@@ -87,6 +87,8 @@ T01 and the kit's KLayout deck from R01 on.
    E32    E29, gates pulled to base         slack only   -3.07    -99.01   +0.040   n/a       0      297 cells, 92 diodes
    R20    ECO of 84cd00c, sign-off         sign-off     -1.43    -23.35   +0.041   n/a       0      590,130 um2
    E33    R20, open nets routed alone       detailed rt  n/a      n/a      n/a      n/a       161    297 cells added
+   R21    abort fixes, base laid out again  sign-off     +0.108   0.00     +0.049   0         0      559,623 um2
+   R21b   ECO of R21's base, sign-off       sign-off     +0.078   0.00     +0.046   n/a       0      563,480 um2
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
@@ -171,3 +173,9 @@ signoff/nakusp_tfm_eco.toml -j 8 --record``, the scan shift simulation and
 zone-width revision's (SIGNOFF OPEN: antenna, slack and electrical open),
 its final DEF equals E29's, and ``signoff.csv`` holds them for that
 revision (E23 record, section 4).
+R21 is ``make final`` from an empty build folder after the RTL change of
+``fe644ee``, with the routed stages' fixes of ``9ca4100``, ``9670570`` and
+``a9aaa0f``, and the base's sign-off with ``--record``; its figures are the
+base revision's (SIGNOFF FAIL: clocks and electrical). R21b is ``make
+eco`` (with ``1cfc76a``), ``make eco-views``, the scan shift simulation and
+the ECO's sign-off with ``--record`` on R21's database (R21 record).

@@ -164,3 +164,64 @@ slack (48 items), power, macros, exceptions, constraints, SDC, routing,
 IR, RTL, mutants (survivors 4, 7, 13 and 105, as in the B01 record), LVS,
 DRC and goals. The scan shift simulation on the routed netlist passed: all
 eight chains shift every bit.
+
+4 Zone-width ECO on the new base (R21b)
+=======================================
+
+The ECO stage's patch stopped on the new base netlist: bit 4 of the image
+FIFO's credit adder is now a ``nand2`` of a ``nand3`` and an ``a21o`` on
+``credit[3]``, the low carry and X4, so no single net carries the carry
+into bit 4. The patch now takes the low carry and X4 from the cone of
+``credit[4]``'s D input and builds that carry from the low carry and
+``credit[3]``, one ``and2`` more (``1cfc76a``). ``make eco`` then ran in 23
+minutes: 298 cells added and 5 swept, 537 patched nets (499 on the box of
+their pins, 17 on the base's guides), 35 new cells sized, no router
+violation, 31 antenna nets after the router and 58 diodes, 7 nets left.
+
+``signoff run signoff/nakusp_tfm_eco.toml -j 7 --record``, beside the
+base's, gave ``SIGNOFF FAIL nakusp_tfm_eco (not signed off): 26 passed; failed: slack, clocks; open: antenna, electrical``. The slack check failed only on the pending row of R20's setup miss, which nothing breaks any more (the row is removed); setup and hold pass at every corner. DRC, LVS, IR, equivalence, RTL, bench, gate simulation (24), coverage, mutants, frozen and goals pass. Against R20, on the previous base:
+
+.. table::
+
+   ===============================  ================  ================
+   Figure                           R20               R21b
+   ===============================  ================  ================
+   setup at ss                      -1.43 ns          +0.078 ns
+   hold, worst corner               +0.041 ns         +0.046 ns
+   slew pins over at ss             490               427
+   worst slew, lane select pins     4.41 ns           4.965 ns
+   capacitance pins over at ss      10                3
+   clock pins over 150 ps at tt     0                 20
+   antenna nets                     6                 7
+   worst antenna ratio              7,266             1,466
+   cells added, removed, diodes     297, 3, 96        298, 5, 58
+   ===============================  ================  ================
+
+The ECO's views were rebuilt (``make eco-views``), and its scan shift
+simulation passed on the routed netlist (all eight chains). The bench's
+two abort tests are not in the ECO's twelve runs; on the patched RTL they
+passed by hand (``+test=disabled_cut``: 5 CHECK lines, ``+test=abort_flag``:
+13, 0 errors each).
+
+5 Cycle comparison
+==================
+
+``make cycle-compare`` on both routed netlists printed ``cycle-compare: 15
+passed, 0 failed`` (``runs/r21_cycle_compare.txt``). At width 0 the base
+and the ECO, on RTL and on their netlists from four starts, put every one
+of the 1,536 beats on the base trace's cycle with 925 refetches; at width
+17 the ECO sends 816 beats, the last 901 cycles early, with 24 refetches,
+as in R20.
+
+6 Not run, open
+===============
+
+- The base's two misses (section 3) need a buffer on one routed net and a
+  larger port-tap driver; no scripted ECO on the routed base was run, so
+  the base is not signed off at ``fe644ee``.
+- The touch-up's 375 markers (section 2) were left to the fast-corner
+  round; their cause in the router was not found.
+- No release run (``signoff run --release``) and no ``make signoff`` ran at
+  these commits. Release 1.1 (``d1afa28``) remains the last release.
+- The own SRAM pin report reads one pin group over its 0.15 ns target
+  (``tx_bank_1`` ``wmask0`` at 0.201 ns, on the typical view).

@@ -4,20 +4,20 @@ nakusp_tfm,bench_coherence_cycles,7069
 nakusp_tfm,bench_coherence_refetches,925
 nakusp_tfm,bench_frame_cycles,122127
 nakusp_tfm,bench_lanes,16
-nakusp_tfm,cell_area_um2,586180
+nakusp_tfm,cell_area_um2,559623
 nakusp_tfm,coherence_fetch_lane_cycles,98304
 nakusp_tfm,core_area_um2,9.66712e+06
 nakusp_tfm,die_area_um2,9.80185e+06
-nakusp_tfm,excepted_endpoints,642
-nakusp_tfm,exceptions,13
-nakusp_tfm,hold_slack_ns,0.040137
+nakusp_tfm,excepted_endpoints,658
+nakusp_tfm,exceptions,12
+nakusp_tfm,hold_slack_ns,0.048777
 nakusp_tfm,max_delays_ns,12.5
 nakusp_tfm,period_ns,12.5
-nakusp_tfm,power_mw,138.778
-nakusp_tfm,setup_slack_ns,0.087331
-nakusp_tfm,synth_cells,37636
-nakusp_tfm,timed_endpoints,38704
-nakusp_tfm,wire_length_um,3.85119e+06
+nakusp_tfm,power_mw,139.24
+nakusp_tfm,setup_slack_ns,0.107905
+nakusp_tfm,synth_cells,37618
+nakusp_tfm,timed_endpoints,39187
+nakusp_tfm,wire_length_um,3.83509e+06
 nakusp_tfm_eco,bench_amplitude_cycles,6144
 nakusp_tfm_eco,bench_coherence_cycles,7069
 nakusp_tfm_eco,bench_coherence_refetches,925
@@ -26,18 +26,18 @@ nakusp_tfm_eco,bench_lanes,16
 nakusp_tfm_eco,bench_narrow_coherence_cycles,6168
 nakusp_tfm_eco,bench_narrow_coherence_refetches,24
 nakusp_tfm_eco,bench_narrow_frame_cycles,121196
-nakusp_tfm_eco,cell_area_um2,590126
+nakusp_tfm_eco,cell_area_um2,563477
 nakusp_tfm_eco,coherence_fetch_lane_cycles,98304
 nakusp_tfm_eco,core_area_um2,9.66712e+06
 nakusp_tfm_eco,die_area_um2,9.80185e+06
-nakusp_tfm_eco,eco_cells_changed,297
-nakusp_tfm_eco,excepted_endpoints,642
-nakusp_tfm_eco,exceptions,13
-nakusp_tfm_eco,hold_slack_ns,0.040563
+nakusp_tfm_eco,eco_cells_changed,298
+nakusp_tfm_eco,excepted_endpoints,658
+nakusp_tfm_eco,exceptions,12
+nakusp_tfm_eco,hold_slack_ns,0.046126
 nakusp_tfm_eco,max_delays_ns,12.5
 nakusp_tfm_eco,period_ns,12.5
-nakusp_tfm_eco,power_mw,138.85
-nakusp_tfm_eco,setup_slack_ns,-1.42637
-nakusp_tfm_eco,synth_cells,37975
-nakusp_tfm_eco,timed_endpoints,38759
-nakusp_tfm_eco,wire_length_um,3.96059e+06
+nakusp_tfm_eco,power_mw,139.308
+nakusp_tfm_eco,setup_slack_ns,0.078172
+nakusp_tfm_eco,synth_cells,38081
+nakusp_tfm_eco,timed_endpoints,39249
+nakusp_tfm_eco,wire_length_um,3.9294e+06

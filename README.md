@@ -9,9 +9,55 @@ transmit-receive pairs. It is one flat block, `nakusp_tfm`, in sky130hd at
 on an L-shaped outline whose lower-right quarter is left to the receive
 front-end.
 
-<img src="runs/routed.png" width="480" alt="Routed layout of run R16">
+<img src="runs/routed.png" width="480" alt="Routed layout of run R21">
 
-The base revision is **signed off**: the closing run R16 gives SIGNOFF PASS
+## Run R21: abort fixes, the base laid out again
+
+The RTL changed after the freeze at commit `fe644ee`, for two faults that
+the new bench tests `disabled_cut` and `abort_flag` show (a frame mark that
+cuts a frame while `CTRL.enable` is 0 lost its frame; `STATUS.aborted`
+missed an even step of `ABORTS`). The shift mode now times the reset pins
+through the test-mode bypass instead of holding them constant. Run R21
+laid the base revision out again from an empty build folder on the same
+outline and took the zone-width ECO on its database (R21 record).
+The base revision of R21 is **not signed off**: its sign-off gives
+SIGNOFF FAIL with 27 checks passed, on 22 data pins over the slew limit
+at ss (worst 1.187 ns, one long net behind a `buf_16`) and 3 clock pins
+over the 150 ps clock-pin slew at tt (worst 179.91 ps, a port-register
+tap). Setup, hold, antennas, DRC, LVS, IR, equivalence, the bench (16
+items), gate simulation (24), coverage, mutants and crossings pass, and
+the shift mode now times removal and recovery from the reset pins. The
+two misses stand in `signoff/pending`; release 1.1 was the last base
+that passed, on the RTL before `fe644ee`. Three routed stages had to be
+mended during the run (R21 record, section 2).
+The zone-width ECO on R21's database (R21b) meets setup for the first
+time (+0.078 ns at ss, against -1.43 ns in R20) and keeps its goals (298
+cells added, 5 removed, frozen base), but is **not signed off**: its
+sign-off gives SIGNOFF FAIL with 26 checks passed, on 427 slew pins at ss
+(the lane selects, worst 4.965 ns), 3 capacitance pins, 7 antenna nets and
+20 clock pins over 150 ps at tt; its slack check failed only on the
+pending row of R20's setup miss, now removed. The cycle comparison passes
+15 of 15 on both revisions.
+
+| Target (specification) | Base revision, measured | Zone-width revision, measured | Run |
+|---|---|---|---|
+| Core clock 80 MHz at ss, hold at every corner | met: setup +0.108 ns, hold +0.049 ns, both modes; shift mode times the reset pins (removal and recovery) | met: setup +0.078 ns at ss, hold +0.046 ns | R21 |
+| Slew, capacitance, antennas | **missed**: 22 slew pins at ss (worst 1.187 ns), 2 at tt; capacitance and antennas met | **missed**: 427 slew pins at ss (worst 4.965 ns, lane selects), 3 capacitance pins, 7 antenna nets (R20: 490, 10, 6) | R21 |
+| Clock-pin slew 150 ps at tt | **missed**: 3 pins, worst 179.91 ps | **missed**: 20 pins, worst 186.64 ps on a new register | R21 |
+| DRC, LVS, IR, power | pass; 139.24 mW at tt | LVS and IR pass; DRC passes; 139.31 mW at tt | R21 |
+| Equivalence, bench, gate simulation, coverage, mutants | pass; bench 16 items, gate simulation 24 | pass; bench 16 items, gate simulation 24; the two abort tests pass on the patched RTL by hand | R21 |
+| Scan shift on the routed netlist | all eight chains shift every bit | all eight chains shift every bit | R21 |
+| At most 300 cells added or moved, frozen base | n/a | 298 added, 0 moved, 5 removed, 58 antenna diodes apart; frozen passes; goals pass | R21 |
+| Width 0 cycle for cycle as the base | 1,536 of 1,536 beats on the trace's cycles, RTL and routed netlist from four starts, 925 refetches | width 0 the same; width 17: 816 beats, the last 901 cycles early, 24 refetches | R21 |
+| About 36,000 cells | 37,618 synthesized; 559,623 um2 of cells | n/a | R21 |
+
+Release 1.1 (`d1afa28`) and release 1.0 (`d473093`) hold the RTL before
+`fe644ee`; the sections below describe them and the runs up to R20 on that
+RTL, whose layouts R21 replaces.
+
+## Before the abort fixes
+
+The base revision was **signed off**: the closing run R16 gives SIGNOFF PASS
 for `nakusp_tfm` (28 checks passed; lock, frozen, rebuilt, levels, faults
 and record not applicable), as do release run R17 on the same database
 at `d473093` (28 passed, and 29 under the release bars) and release run R19
@@ -44,8 +90,8 @@ antenna rule, 490 pins miss the slew limit and 10 the capacitance limit,
 and setup misses by 1.43 ns at ss on 41 endpoints (R19: 70 nets, 801 and
 59 pins, and -8.60 ns on 219 endpoints). The misses come from the 15 lane
 selects, which cross the sign banks and are still routed round them, and
-from the column compare's nets to the image FIFO (E23 record). These
-misses stand in `signoff/pending`.
+from the column compare's nets to the image FIFO (E23 record). R21b's
+misses have replaced them in `signoff/pending`.
 
 ## Zone-width ECO, run R20
 
@@ -125,7 +171,7 @@ checks passed (R17b), and its release run fails on the three open checks
 | Slew, capacitance, antennas | **missed**: 787 slew pins, 59 capacitance pins at ss, 84 antenna nets | R17b |
 | DRC and LVS, grid, IR, power | pass | R17b |
 
-## Targets and results
+## Targets and results of R16, before the abort fixes
 
 The figures come from sign-off run R16 (records in `runs/`; release runs R17
 and R19 read the same on the same database), at the slow
@@ -187,8 +233,8 @@ Makefile), because the placer and the repairs give other results at another
 count. Run R01 was synthesized with 4 and laid out with 8, so it does not
 repeat exactly from a clean checkout. `make ci` runs the sign-off checks
 beside the flow to the placed database; `.ci/run` in a clean clone of commit
-`f136923` with an empty HOME printed `CI: 6 passed, 0 failed` in 30 min
-at low priority beside trial E33 (38.1 min at `d1afa28` beside R19's sign-off steps, 26.2 min alone at `d24d28b`, 28.8 min at `d473093` beside R17b's ECO sign-off, 28.1 min at `001b991` beside R16's ECO step, 25.0 min at `9487064` at low priority beside R15's layout step, 22.2 min alone at `7920540`, 26.0 min at `6b301bf` at low priority beside R13b's sign-off step, 29.7 min at `19567f7` beside
+`fe644ee` with an empty HOME printed `CI: 6 passed, 0 failed` in 29 min
+at low priority beside R21's layout step (30 min at `f136923` beside trial E33, 38.1 min at `d1afa28` beside R19's sign-off steps, 26.2 min alone at `d24d28b`, 28.8 min at `d473093` beside R17b's ECO sign-off, 28.1 min at `001b991` beside R16's ECO step, 25.0 min at `9487064` at low priority beside R15's layout step, 22.2 min alone at `7920540`, 26.0 min at `6b301bf` at low priority beside R13b's sign-off step, 29.7 min at `19567f7` beside
 R12b's ECO route, 28.1 min at
 `1afb070` beside R12's fast-corner round, 29.9 min at `ec435ba`, about 23 min alone at
 `38eeced`, 33 min at R01). The zone-width revision and the
@@ -205,7 +251,7 @@ reports have commands of their own.
 ## Status
 
 Closed: the specification, interface and integration documents, the
-reference model, the RTL at 16 lanes (frozen at `d55b527`), the
+reference model, the RTL at 16 lanes (frozen at `d55b527`, changed once at `fe644ee`), the
 self-checking bench (12 runs), the coverage and mutant bars, the
 constraints of both modes, and a flow from synthesis to GDS with the
 hand-off views. In sign-off run R16, design, bench, coverage, mutants,
@@ -256,7 +302,18 @@ Since R01 (records C02 to C05, R02 to R19, T14, T15, E01 to E21):
   whose patch of 291 cells passes sign-off's equivalence and frozen checks
   on R01's database and is placed by its nets (E04).
 
-Open (the base revision has no sign-off miss; `signoff/pending` lists the zone-width revision's four):
+Open (`signoff/pending` lists the base revision's two misses of R21 and the zone-width revision's):
+
+- R21's base misses 22 data slew pins at ss on one long net behind a
+  `buf_16` with 12 antenna diodes, and 3 clock pins of a port-register tap
+  over 150 ps at tt. The closing stage sizes drivers only; a buffer on the
+  long net and a larger tap driver, by a scripted ECO on the routed
+  database, were not run.
+- The touch-up's incremental route on R21's database held at 375 markers
+  in untouched wires, and the stage now leaves them to the fast-corner
+  round's whole-block route; the cause in the router was not found.
+- The zone-width ECO's bench list is at sign-off's twelve runs, so the two
+  abort tests run on the patched RTL only by hand (R21 record, section 1).
 
 - The zone-width ECO (E23 record): the global router had sent the base
   nets that a lane multiplexer cuts round the sign banks (0.45 mm in the
