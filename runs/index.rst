@@ -85,7 +85,7 @@ T01 and the kit's KLayout deck from R01 on.
    E30    E29, open nets routed alone       detailed rt  n/a      n/a      n/a      n/a       n/a    297 cells added
    E31    E30, gates pulled to base         detailed rt  n/a      n/a      n/a      n/a       n/a    297 cells added
    E32    E29, gates pulled to base         slack only   -3.07    -99.01   +0.040   n/a       0      297 cells, 92 diodes
-   R20    ECO of 84cd00c, sign-off         sign-off     -1.43    -23.35   +0.041   n/a       0      590,130 um2
+   R20    ECO of 84cd00c, sign-off          sign-off     -1.43    -23.35   +0.041   n/a       0      590,130 um2
    E33    R20, open nets routed alone       detailed rt  n/a      n/a      n/a      n/a       161    297 cells added
    R21    abort fixes, base laid out again  sign-off     +0.108   0.00     +0.049   0         0      559,623 um2
    R21b   ECO of R21's base, sign-off       sign-off     +0.078   0.00     +0.046   n/a       0      563,480 um2
