@@ -289,14 +289,16 @@ export CLOSING_INPUT = $(if $(filter route_hold,$(FINAL_INPUT)),$(if $(filter 1,
 export ANTENNA_INPUT ?= route_timing
 
 # Closing ECO on the last routed stage's database (route_closing.tcl):
-# drivers of nets over the slew limit sized up, setup repaired by sizing and
-# pin swaps alone, the changed cells' nets routed again and the antenna rule
-# repaired once more. In R15 the antenna stage's diodes, last, left 23 slew
+# drivers of nets over the slew limit sized up, a buffer halfway along a
+# net whose driver is the largest of its family, larger drivers for clock
+# nets whose registers see more than TOUCHUP_CLOCK_SLEW, setup repaired by
+# sizing and pin swaps alone, the changed cells' nets routed again and the
+# antenna rule repaired once more. In R15 the antenna stage's diodes, last, left 23 slew
 # pins and setup -0.083 ns at sign-off. CLOSING_STAGE = 0 leaves it out.
 export CLOSING_STAGE ?= 1
 export CLOSING_SETUP_MARGIN ?= 0.1
 export FINAL_SOURCE = $(if $(filter 1,$(CLOSING_STAGE)),route_closing,$(CLOSING_INPUT))
-CLOSING_SETTINGS = ROUTE_ACCESS_RETRIES CLOSING_INPUT CLOSING_SETUP_MARGIN RCX_RULES_MAX ROUTE_REPAIR_DONT_USE DONT_USE_CELLS PLACE_PADDING \
+CLOSING_SETTINGS = ROUTE_ACCESS_RETRIES CLOSING_INPUT CLOSING_SETUP_MARGIN TOUCHUP_CLOCK_SLEW CLOCK_GATE_CELLS RCX_RULES_MAX ROUTE_REPAIR_DONT_USE DONT_USE_CELLS PLACE_PADDING \
                    TIE_CELL_PADDING ROUTE_REROUTE_ITERATIONS ELECTRICAL_GUIDE_SPAN ELECTRICAL_GUIDE_PITCH DIODE_CELL \
                    ANTENNA_ITERATIONS ANTENNA_MARGIN ROUTE_ANTENNA_ITERATIONS
 

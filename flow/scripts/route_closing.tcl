@@ -1,6 +1,6 @@
 # ==============================================================================
 # route_closing.tcl
-# Closing ECO on the routed database: drivers sized up, no new cell
+# Closing ECO on the routed database: drivers sized, buffers on long nets
 # ==============================================================================
 
 # The antenna stage runs last of the routed repairs, and its diodes load the
@@ -9,9 +9,11 @@
 # register 0.83 ns away, a nand3_1 driving a buffer and a diode, 0.79 ns)
 # and setup -0.083 ns on u_coherence_unit.sign_csb0[0], where the timing
 # stage ahead of it had read +0.10 ns. This stage repairs both without a new
-# cell and without a new wire shape on any net but those of the cells it
-# changes: the driver of each net over the slew limit is sized up within its
-# family, then setup is repaired by sizing and pin swaps alone; the changed
+# wire shape on any net but those of the cells it changes: the driver of
+# each net over the slew limit is sized up within its family, a net whose
+# driver is already the largest gets a buffer halfway along its route, a
+# clock net whose registers see more than TOUCHUP_CLOCK_SLEW gets a larger
+# driver, then setup is repaired by sizing and pin swaps alone; the changed
 # cells are legalized with every other cell locked, their nets are routed
 # again (incremental global and detailed route), and the antenna rule is
 # checked and repaired once more in a bounded round. If the router leaves a
@@ -164,6 +166,305 @@ for {set step 0} {$step < 3} {incr step} {
 }
 report_state "After sizing for slew ($sized cells)"
 
+# Guide boxes of a net, each {x0 y0 x1 y1} in database units, once per place
+proc guide_boxes {net} {
+  set boxes [dict create]
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    dict set boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+  }
+  return [dict keys $boxes]
+}
+
+proc box_centre {box} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+# The box that holds a pin, or else the box whose centre is nearest to it
+proc pin_box {boxes iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set best -1
+  set best_d -1
+  for {set index 0} {$index < [llength $boxes]} {incr index} {
+    lassign [lindex $boxes $index] x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $index
+    }
+    lassign [box_centre [lindex $boxes $index]] cx cy
+    set d [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best_d < 0 || $d < $best_d} {
+      set best $index
+      set best_d $d
+    }
+  }
+  return $best
+}
+
+proc inside_macro {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Where a buffer halves a net's route, and the loads behind that point. The
+# guide boxes form a graph (boxes that touch are joined, at the distance
+# between their centres); the path from the driver to the load farthest
+# along it is cut at half its length, at the nearest box outside the SRAMs.
+# Returns {x y iterms}, or {} if the guides do not join the pins.
+proc route_midpoint {net driver_iterm} {
+  set boxes [guide_boxes $net]
+  set count [llength $boxes]
+  if {$count == 0} {
+    return {}
+  }
+  set centres [lmap box $boxes {box_centre $box}]
+  set distance [lrepeat $count -1]
+  set previous [lrepeat $count -1]
+  set done [lrepeat $count 0]
+  set source [pin_box $boxes $driver_iterm]
+  lset distance $source 0
+  while 1 {
+    set current -1
+    for {set index 0} {$index < $count} {incr index} {
+      if {![lindex $done $index] && [lindex $distance $index] >= 0 &&
+          ($current < 0 || [lindex $distance $index] < [lindex $distance $current])} {
+        set current $index
+      }
+    }
+    if {$current < 0} {
+      break
+    }
+    lset done $current 1
+    lassign [lindex $boxes $current] ax0 ay0 ax1 ay1
+    lassign [lindex $centres $current] ax ay
+    for {set index 0} {$index < $count} {incr index} {
+      if {[lindex $done $index]} {
+        continue
+      }
+      lassign [lindex $boxes $index] bx0 by0 bx1 by1
+      if {$ax0 > $bx1 || $bx0 > $ax1 || $ay0 > $by1 || $by0 > $ay1} {
+        continue
+      }
+      lassign [lindex $centres $index] bx by
+      set d [expr {[lindex $distance $current] + abs($ax - $bx) + abs($ay - $by)}]
+      if {[lindex $distance $index] < 0 || $d < [lindex $distance $index]} {
+        lset distance $index $d
+        lset previous $index $current
+      }
+    }
+  }
+
+  set loads {}
+  set far -1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [pin_box $boxes $iterm]
+    if {[lindex $distance $box] < 0} {
+      return {}
+    }
+    lappend loads [list $iterm $box]
+    if {$far < 0 || [lindex $distance $box] > [lindex $distance $far]} {
+      set far $box
+    }
+  }
+
+  # Boxes on the path to the farthest load, nearest to half its length
+  # first
+  set half [expr {[lindex $distance $far] / 2.0}]
+  set path {}
+  for {set box $far} {$box >= 0} {set box [lindex $previous $box]} {
+    lappend path [list $box [expr {abs([lindex $distance $box] - $half)}]]
+  }
+  set cut -1
+  foreach entry [lsort -real -index 1 $path] {
+    lassign [lindex $centres [lindex $entry 0]] x y
+    if {![inside_macro $x $y]} {
+      set cut [lindex $entry 0]
+      break
+    }
+  }
+  if {$cut < 0} {
+    return {}
+  }
+
+  # Loads whose path from the driver passes the cut
+  set behind {}
+  foreach load $loads {
+    lassign $load iterm box
+    for {} {$box >= 0} {set box [lindex $previous $box]} {
+      if {$box == $cut} {
+        lappend behind $iterm
+        break
+      }
+    }
+  }
+  lassign [lindex $centres $cut] x y
+  return [list $x $y $behind]
+}
+
+# A net's guides as {layer via_layer x0 y0 x1 y1}, and the same laid on a
+# net in place of its own, with boxes of its own on every routing layer
+proc net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via_layer [$guide getViaLayer]
+    lappend guides [list [[$guide getLayer] getName] [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $guides
+}
+
+proc lay_guides {net guides boxes} {
+  set tech [ord::get_db_tech]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach entry $guides {
+    lassign $entry layer_name via_name x0 y0 x1 y1
+    set via_layer [expr {$via_name eq "" ? "NULL" : [$tech findLayer $via_name]}]
+    odb::dbGuide_create $net [$tech findLayer $layer_name] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  foreach box $boxes {
+    foreach layer_name {met1 met2 met3 met4} {
+      set layer [$tech findLayer $layer_name]
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$box] 0
+    }
+  }
+}
+
+# Slew on nets whose driver has no larger cell. In R21 three buf_16 nets
+# from above sign_bank_3 to the rows below it went round the macro (0.27 to
+# 0.37 pF of wire for loads 0.45 to 0.85 mm away) and gave 0.78 to 1.19 ns
+# at ss; a buffer of the driver's own cell halfway along each route
+# drives the rest.
+set buffers_added {}
+set new_cells {}
+set splits {}
+foreach pin [slew_violators] {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[$net getSigType] eq "CLOCK" || [dict exists $buffers_added [$net getName]] ||
+      [string match closing_net_* [$net getName]]} {
+    continue
+  }
+  set driver_iterm ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver_iterm $term
+    }
+  }
+  if {$driver_iterm eq ""} {
+    continue
+  }
+  set driver [$driver_iterm getInst]
+  set master [[$driver getMaster] getName]
+  if {[$driver isDoNotTouch] || [[$driver getMaster] isBlock] || [larger_master $master] ne ""} {
+    continue
+  }
+  set cut [route_midpoint $net $driver_iterm]
+  if {$cut eq "" || [llength [lindex $cut 2]] == 0} {
+    puts "Closing repair: [$net getName] has no point to cut its route"
+    dict set buffers_added [$net getName] ""
+    continue
+  }
+  lassign $cut x y behind
+  set old_guides [net_guides $net]
+  set index [expr {[llength $new_cells] + 1}]
+  set load_count [expr {[llength [$net getITerms]] - 1}]
+  set pins [lmap term $behind {get_pins [[$term getInst] getName]/[[$term getMTerm] getName]}]
+  insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name closing_buffer_$index -net_name closing_net_$index
+  # The resizer appends a number to both names
+  set buffer ""
+  foreach term [$net getITerms] {
+    set name [[$term getInst] getName]
+    if {[string match closing_buffer_* $name] && $name ni $new_cells} {
+      set buffer $name
+    }
+  }
+  if {$buffer eq ""} {
+    error "no buffer on [$net getName] after insert_buffer"
+  }
+  dict set buffers_added [$net getName] $buffer
+  lappend new_cells $buffer
+  set new_net [[[$block findInst $buffer] findITerm X] getNet]
+  lappend splits [list [$net getName] [$new_net getName] $buffer $x $y $old_guides]
+  puts [format "Closing repair: %s gets %s (%s) at %.1f %.1f for %d of its %d loads" \
+    [$net getName] $buffer $master [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $behind] \
+    $load_count]
+}
+report_state "After buffering long nets ([llength $new_cells] buffers)"
+
+# Clock pins of registers over TOUCHUP_CLOCK_SLEW at ss, which stands for
+# sign-off's limit at tt: their net's driver is sized up within its family.
+# In R21 the touch-up's clkbuf_4 port tap clknet_port_12_0 gave 0.305 ns at
+# ss (179.91 ps at tt) to a register 115 um away. Clock gates and tree
+# buffers are left to the tree.
+set clock_sized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set worst 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set skip [expr {[string match *clkbuf* $master] || $master eq $::env(DIODE_CELL)}]
+    foreach pattern $::env(CLOCK_GATE_CELLS) {
+      if {[string match $pattern $master]} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      continue
+    }
+    set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$driver eq "" || $worst <= $::env(TOUCHUP_CLOCK_SLEW) || [$driver isDoNotTouch]} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  set larger [larger_master $master]
+  if {$larger eq ""} {
+    puts "Closing repair: clock net [$net getName] at [format %.3f $worst] ns has no larger driver than $master"
+    continue
+  }
+  replace_cell [$driver getName] $larger
+  incr clock_sized
+  puts "Closing repair: [$driver getName] sized up from $master to $larger for clock pins at [format %.3f $worst] ns"
+}
+report_state "After sizing clock drivers ($clock_sized cells)"
+
 # Setup: sizing and pin swaps alone
 if {[sta::worst_slack -max] < $::env(CLOSING_SETUP_MARGIN)} {
   repair_timing -setup -setup_margin $::env(CLOSING_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
@@ -175,6 +476,9 @@ report_state "After the setup repair"
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {$name in $new_cells} {
+    continue
+  }
   if {![dict exists $before $name]} {
     error "the closing repair added $name"
   }
@@ -198,7 +502,7 @@ check_placement -verbose
 set touched [dict create]
 set cells_changed 0
 foreach inst [$block getInsts] {
-  if {[dict get $before [$inst getName]] eq [cell_state $inst]} {
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [cell_state $inst]} {
     continue
   }
   incr cells_changed
@@ -217,6 +521,10 @@ if {$cells_changed == 0} {
 }
 
 set short [short_nets [dict values $touched] $::env(ELECTRICAL_GUIDE_SPAN)]
+set kept_guides [dict create]
+dict for {name net} $touched {
+  dict set kept_guides $name [net_guides $net]
+}
 set held {}
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -235,6 +543,61 @@ foreach inst $held {
   $inst setDoNotTouch 1
 }
 global_route -end_incremental -allow_congestion
+
+# Every net routed again goes back on its old route's guides, with the
+# gcells of its changed cells (their old and new places) on every routing
+# layer; both halves of a net split by a buffer take the whole net's old
+# guides, and the buffer's gcells joined to the cut. On the incremental
+# global route's guides, in the first trials of the buffers above, the
+# driver half of net28739 ran 409 fF of wire through the channel left of
+# sign_bank_3 (the whole net had 372 fF before), and the net of a resized
+# o21ai_4 there, _10274_, took 74 fF for loads 115 um away and 0.87 ns of
+# slew.
+set pitch [ord::microns_to_dbu $::env(ELECTRICAL_GUIDE_PITCH)]
+set split_of [dict create]
+foreach split $splits {
+  lassign $split old_name new_name buffer_name cut_x cut_y old_guides
+  dict set split_of $new_name $split
+}
+set relaid 0
+dict for {name net} $touched {
+  set boxes {}
+  if {[dict exists $split_of $name]} {
+    lassign [dict get $split_of $name] old_name new_name buffer_name cut_x cut_y guides
+  } elseif {[dict exists $kept_guides $name] && [llength [dict get $kept_guides $name]] > 0} {
+    set guides [dict get $kept_guides $name]
+  } else {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    if {[dict exists $before $inst_name]} {
+      if {[dict get $before $inst_name] eq [cell_state $inst]} {
+        continue
+      }
+      lassign [lindex [dict get $before $inst_name] 0] old_x old_y
+      set x0 [expr {min($x0, $old_x)}]
+      set y0 [expr {min($y0, $old_y)}]
+      set x1 [expr {max($x1, $old_x)}]
+      set y1 [expr {max($y1, $old_y)}]
+    }
+    foreach split $splits {
+      if {[lindex $split 2] eq $inst_name} {
+        set x0 [expr {min($x0, [lindex $split 3])}]
+        set y0 [expr {min($y0, [lindex $split 4])}]
+        set x1 [expr {max($x1, [lindex $split 3])}]
+        set y1 [expr {max($y1, [lindex $split 4])}]
+      }
+    }
+    lappend boxes [list [expr {$x0 - $pitch}] [expr {$y0 - $pitch}] [expr {$x1 + $pitch}] [expr {$y1 + $pitch}]]
+  }
+  lay_guides $net $guides $boxes
+  incr relaid
+}
+puts "Closing repair: nets back on their old routes' guides: $relaid of [dict size $touched]"
 set drc_report $::env(BUILD_DIR)/reports/route_closing_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_REROUTE_ITERATIONS) -verbose 1
 set left [reroute_marked $drc_report $::env(ROUTE_REROUTE_ITERATIONS)]
@@ -250,12 +613,59 @@ if {$left > 0 || ![design_is_routed -verbose]} {
   exit
 }
 
-# The antenna rule once more, in the bounded round of the other stages
-set kept ""
-antenna_round $::env(BUILD_DIR)/reports/route_closing_antennas.rpt $drc_report \
-  [stage_path route_closing].before_antennas kept
-if {$kept ne ""} {
-  file rename -force $kept [stage_path route_closing]
-  exit
+# The antenna rule once more, in the bounded round of the other stages.
+# repair_antennas lays the diodes' nets on an incremental global route that
+# flags its guides as congested wherever it overflows, and the router then
+# stops on them (DRT-0352; the first trial of the buffers above, after 38
+# diodes). The guides of each such net are laid again without the flag, as
+# global_route -allow_congestion leaves them, and the router's bounded
+# passes decide.
+rename ::repair_antennas ::repair_antennas_once
+proc ::repair_antennas {args} {
+  ::repair_antennas_once {*}$args
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    set guides [$net getGuides]
+    set congested 0
+    foreach guide $guides {
+      if {[$guide isCongested]} {
+        set congested 1
+        break
+      }
+    }
+    if {!$congested} {
+      continue
+    }
+    set laid {}
+    foreach guide $guides {
+      lappend laid [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isConnectedToTerm] \
+        [$guide isJumper]]
+    }
+    foreach guide $guides {
+      odb::dbGuide_destroy $guide
+    }
+    foreach entry $laid {
+      lassign $entry layer via_layer box term jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $guide setIsConnectedToTerm $term
+      $guide setIsJumper $jumper
+    }
+    incr nets
+  }
+  puts "Nets whose guides were flagged congested, laid again: $nets"
+}
+# A second round takes the nets that the first leaves (one met3 side-area
+# ratio of 412.71 in the trial above).
+for {set round 1} {$round <= 2} {incr round} {
+  set kept ""
+  set left [antenna_round $::env(BUILD_DIR)/reports/route_closing_antennas.rpt $drc_report \
+    [stage_path route_closing].before_antennas kept]
+  if {$kept ne ""} {
+    file rename -force $kept [stage_path route_closing]
+    exit
+  }
+  if {$left == 0} {
+    break
+  }
 }
 finish

@@ -218,7 +218,7 @@ holds every result and is made afresh by the commands below.
 | `make floorplan` | floorplan, macros, pins, taps and power grid |
 | `make place` | through detailed placement, with `build/nakusp_tfm/reports/place.txt` |
 | `make cts`, `make global-route`, `make route` | clock trees and fast-corner hold repair, global route with antenna repair, detailed route |
-| `make final` | setup, slew and hold repair on the routed database at the slow corner (`route_setup`), a touch-up that moves late port registers onto taps higher in their clock branch and repairs setup and hold at ss with an incremental route of the changed nets (`route_touchup`), hold at the fast corner (`route_hold`), a slew and capacitance stage on extracted parasitics in up to three rounds that routes SRAM read outputs again on guides of their own, splits the loads of a clock net over the limit among twins of its driver, buffers long data nets by length and routes detoured ones again (`route_electrical`), a last setup and hold repair at ss and hold repair at ff on extracted parasitics (`route_timing`, `TIMING_STAGE=1`), the antenna stage in sessions of its own, whose later rounds route the nets left again bare (`route_antennas`, up to `ANTENNA_ROUNDS=4`), a closing stage that sizes up drivers over the slew limit and repairs setup by sizing and pin swaps alone (`route_closing`, `CLOSING_STAGE=1`), fill cells, and the GDS (`build/nakusp_tfm/nakusp_tfm.gds`); `HOLD_INPUT=route_setup` leaves the touch-up out, `FINAL_INPUT=route_setup` skips the touch-up and every stage after the slow-corner round, `FINAL_INPUT=detail_route` every routed round; after each repair the rounds route the whole block again (`ROUTE_REPAIR_SCOPE=all`, or `changed` for the repaired nets only) |
+| `make final` | setup, slew and hold repair on the routed database at the slow corner (`route_setup`), a touch-up that moves late port registers onto taps higher in their clock branch and repairs setup and hold at ss with an incremental route of the changed nets (`route_touchup`), hold at the fast corner (`route_hold`), a slew and capacitance stage on extracted parasitics in up to three rounds that routes SRAM read outputs again on guides of their own, splits the loads of a clock net over the limit among twins of its driver, buffers long data nets by length and routes detoured ones again (`route_electrical`), a last setup and hold repair at ss and hold repair at ff on extracted parasitics (`route_timing`, `TIMING_STAGE=1`), the antenna stage in sessions of its own, whose later rounds route the nets left again bare (`route_antennas`, up to `ANTENNA_ROUNDS=4`), a closing stage that sizes up drivers over the slew limit, puts a buffer halfway along a net whose driver is already the largest of its family, sizes up the driver of a clock net whose registers see more than `TOUCHUP_CLOCK_SLEW` at ss, repairs setup by sizing and pin swaps alone, and routes the changed nets again on their old routes' guides (`route_closing`, `CLOSING_STAGE=1`), fill cells, and the GDS (`build/nakusp_tfm/nakusp_tfm.gds`); `HOLD_INPUT=route_setup` leaves the touch-up out, `FINAL_INPUT=route_setup` skips the touch-up and every stage after the slow-corner round, `FINAL_INPUT=detail_route` every routed round; after each repair the rounds route the whole block again (`ROUTE_REPAIR_SCOPE=all`, or `changed` for the repaired nets only) |
 | `make views` | LEF abstract, Liberty at ss and ff, netlist, SPEF at ss, ff and tt (maximum, minimum and nominal RC), and the SDC of both modes in `build/nakusp_tfm/views/` |
 | `make clock-report CLOCK_STAGE=final` | insertion delay and skew by sink group, one corner a session |
 | `make check-floorplan` | holds a placed or routed database (`PLACED_DB=`) to the floorplan and scan targets |
