@@ -465,6 +465,114 @@ foreach net [$block getNets] {
 }
 report_state "After sizing clock drivers ($clock_sized cells)"
 
+# Clock nets over the slew limit whose driver is the largest of its family
+# are split at the same level of the tree: the loads are cut in two at the
+# widest gap along the longer side of their spread, and the group farther
+# from the driver moves to a twin of the driver beside it. In R22's first
+# sign-off, clknet_tree_59_408_twin1_1, a clkbuf_16 beside
+# u_output_stage.u_factor_gate, gave 0.762 ns at ss to clock buffers 1.2 to
+# 1.3 mm away (384 fF of wire); a buffer halfway along it would have put a
+# stage more in that branch alone.
+set twins 0
+foreach pin [slew_violators] {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[dict exists $buffers_added [$net getName]] || [string match *_closing_twin [$net getName]]} {
+    continue
+  }
+  dict set buffers_added [$net getName] ""
+  set driver ""
+  set input_net ""
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+      continue
+    }
+    set box [[$term getInst] getBBox]
+    lappend loads [list $term [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock] || [llength $loads] < 2} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {[larger_master $master] ne ""} {
+    replace_cell [$driver getName] [larger_master $master]
+    puts "Closing repair: [$driver getName] sized up from $master for clock slew"
+    continue
+  }
+  foreach term [$driver getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      set input_net [$term getNet]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set groups [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+  lassign [$driver getLocation] dx dy
+  set far 0
+  set far_distance -1
+  foreach index {0 1} {
+    set sx 0
+    set sy 0
+    foreach load [lindex $groups $index] {
+      set sx [expr {$sx + [lindex $load 1]}]
+      set sy [expr {$sy + [lindex $load 2]}]
+    }
+    set count [llength [lindex $groups $index]]
+    set distance [expr {abs($sx / $count - $dx) + abs($sy / $count - $dy)}]
+    if {$distance > $far_distance} {
+      set far $index
+      set far_distance $distance
+    }
+  }
+  set old_guides [net_guides $net]
+  set twin [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_closing_twin"]
+  $twin setOrient [$driver getOrient]
+  $twin setLocation $dx $dy
+  $twin setPlacementStatus PLACED
+  set twin_net [odb::dbNet_create $block "[$net getName]_closing_twin"]
+  $twin_net setSigType CLOCK
+  foreach term [$twin getITerms] {
+    if {[$term isInputSignal]} {
+      $term connect $input_net
+    } elseif {[$term isOutputSignal]} {
+      $term connect $twin_net
+    }
+  }
+  foreach load [lindex $groups $far] {
+    set term [lindex $load 0]
+    $term disconnect
+    $term connect $twin_net
+  }
+  lappend new_cells [$twin getName]
+  lappend splits [list [$net getName] [$twin_net getName] [$twin getName] $dx $dy $old_guides]
+  incr twins
+  puts [format "Closing repair: %s split, %d loads to %s and %d kept" [$net getName] \
+    [llength [lindex $groups $far]] [$twin getName] [llength [lindex $groups [expr {1 - $far}]]]]
+}
+report_state "After splitting clock nets ($twins twins)"
+
 # Setup: sizing and pin swaps alone
 if {[sta::worst_slack -max] < $::env(CLOSING_SETUP_MARGIN)} {
   repair_timing -setup -setup_margin $::env(CLOSING_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
@@ -512,6 +620,12 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+# A split net keeps its driver, so its old wires to the loads that left it
+# go too
+foreach split $splits {
+  set name [lindex $split 0]
+  dict set touched $name [$block findNet $name]
 }
 puts "Closing repair: cells moved, resized or pin-swapped: $cells_changed; nets routed again: [dict size $touched]"
 if {$cells_changed == 0} {
@@ -562,7 +676,7 @@ foreach split $splits {
 set relaid 0
 dict for {name net} $touched {
   set boxes {}
-  if {[dict exists $split_of $name]} {
+  if {[dict exists $split_of $name] && [llength [lindex [dict get $split_of $name] 5]] > 0} {
     lassign [dict get $split_of $name] old_name new_name buffer_name cut_x cut_y guides
   } elseif {[dict exists $kept_guides $name] && [llength [dict get $kept_guides $name]] > 0} {
     set guides [dict get $kept_guides $name]
