@@ -476,21 +476,36 @@ proc distance_to {inst point} {
   return [expr {abs($x - $px) + abs($y - $py)}]
 }
 
+# A new flop joins the leaf with the nearest pin, its driver or a sink,
+# since the leaf's route branches there. Each flop that a leaf already took
+# counts its distance once more: in R21b five flops on one leaf, 166 to
+# 271 um from its driver, took 17 of its sinks over 150 ps at tt.
+set taken [dict create]
 foreach pair $flops {
   lassign $pair inst model
   set best ""
   foreach leaf [clock_leaves $model] {
-    set driver [driver_of $leaf]
-    set where [expr {$driver eq "" ? [$model getLocation] : [[$driver getInst] getLocation]}]
-    set distance [distance_to $inst $where]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $leaf]
+    set nearest ""
+    foreach iterm [$leaf getITerms] {
+      set distance [distance_to $inst [[$iterm getInst] getLocation]]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq ""} {
+      continue
+    }
+    set count [expr {[dict exists $taken [$leaf getName]] ? [dict get $taken [$leaf getName]] : 0}]
+    set cost [expr {$nearest * (1 + $count)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $leaf $nearest]
     }
   }
   [$inst findITerm CLK] connect [lindex $best 1]
   touch [lindex $best 1]
+  dict incr taken [[lindex $best 1] getName]
   puts [format "Clock %-48s %-52s %6.1f um" [$inst getName] [[lindex $best 1] getName] \
-    [ord::dbu_to_microns [lindex $best 0]]]
+    [ord::dbu_to_microns [lindex $best 2]]]
 }
 
 # ------------------------------------------------------------------------------
