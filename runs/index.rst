@@ -89,6 +89,8 @@ T01 and the kit's KLayout deck from R01 on.
    E33    R20, open nets routed alone       detailed rt  n/a      n/a      n/a      n/a       161    297 cells added
    R21    abort fixes, base laid out again  sign-off     +0.108   0.00     +0.049   0         0      559,623 um2
    R21b   ECO of R21's base, sign-off       sign-off     +0.078   0.00     +0.046   n/a       0      563,480 um2
+   R22a   R21, closing stage with buffers   sign-off     +0.108   0.00     +0.049   0         0      559,740 um2
+   R22    R22a with a clock net split       sign-off     +0.108   0.00     +0.050   0         0      559,807 um2
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
@@ -179,3 +181,6 @@ R21 is ``make final`` from an empty build folder after the RTL change of
 base revision's (SIGNOFF FAIL: clocks and electrical). R21b is ``make
 eco`` (with ``1cfc76a``), ``make eco-views``, the scan shift simulation and
 the ECO's sign-off with ``--record`` on R21's database (R21 record).
+R22a and R22 are ``make final`` on R21's stages with the closing stage of
+``69ea356`` and of ``d2467d7``, each followed by the base's sign-off; R22's
+with ``--record`` gives SIGNOFF PASS (R22 record).
