@@ -91,6 +91,7 @@ T01 and the kit's KLayout deck from R01 on.
    R21b   ECO of R21's base, sign-off       sign-off     +0.078   0.00     +0.046   n/a       0      563,480 um2
    R22a   R21, closing stage with buffers   sign-off     +0.108   0.00     +0.049   0         0      559,740 um2
    R22    R22a with a clock net split       sign-off     +0.108   0.00     +0.050   0         0      559,807 um2
+   R22b   ECO of R22's base, sign-off       sign-off     +0.079   0.00     +0.050   n/a       0      563,651 um2
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
@@ -183,4 +184,6 @@ eco`` (with ``1cfc76a``), ``make eco-views``, the scan shift simulation and
 the ECO's sign-off with ``--record`` on R21's database (R21 record).
 R22a and R22 are ``make final`` on R21's stages with the closing stage of
 ``69ea356`` and of ``d2467d7``, each followed by the base's sign-off; R22's
-with ``--record`` gives SIGNOFF PASS (R22 record).
+with ``--record`` gives SIGNOFF PASS (R22 record). R22b is ``make eco``,
+``make eco-views``, the scan shift simulation and the ECO's sign-off with
+``--record`` on R22's database.

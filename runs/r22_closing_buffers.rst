@@ -160,3 +160,70 @@ pin report found one pin group over its 0.15 ns target (``tx_bank_1``
 ``wmask0`` at 0.201 ns, an estimate on the typical view, as in R21). The
 views were rebuilt (``make views``) and the clock groups are in
 ``runs/r22_clock_groups.txt``.
+
+4 Zone-width ECO on R22's base (R22b)
+=====================================
+
+``make eco`` on R22's final database ran for 96 minutes beside the base's
+sign-off and the CI run (R21: 23 minutes): 298 cells added and 5 swept, 537
+patched nets (499 on the box of their pins, 17 on the base's guides), 35
+new cells sized, no router violation, 28 antenna nets after the router and
+54 diodes, 7 nets left. Its antenna round took about 70 minutes of that, much of
+it with one router worker running while the others waited (two backtraces
+40 minutes in showed the main thread in one net's maze search); its
+router passes went 1,046, 106, 32, 9, 2, 2 and 0. The new
+flops joined their clock leaves by the nearest pin (commit ``86558f3``);
+eleven of the twelve took the same leaves as in R21b, and
+``u_output_stage.pixel_skip`` another.
+
+``signoff run signoff/nakusp_tfm_eco.toml -j 7 --record`` gave
+``SIGNOFF OPEN nakusp_tfm_eco (not signed off): 27 passed; open: antenna,
+clocks, electrical`` (``runs/r22b_eco_signoff_excerpt.txt``). Setup, hold,
+DRC, LVS, IR, equivalence, RTL, bench (16 items), gate simulation (24),
+coverage, mutants, frozen and goals pass. Against R21b:
+
+.. table::
+
+   ===============================  ================  ================
+   Figure                           R21b              R22b
+   ===============================  ================  ================
+   setup at ss                      +0.078 ns         +0.079 ns
+   hold, worst corner               +0.046 ns         +0.050 ns
+   slew pins over at ss             427               384
+   worst slew, lane select pins     4.965 ns          4.338 ns
+   capacitance pins over at ss      3                 3
+   clock pins over 150 ps at tt     20                17
+   antenna nets                     7                 7
+   worst antenna ratio              1,466             3,764.7
+   cells added, removed, diodes     298, 5, 58        298, 5, 54
+   ===============================  ================  ================
+
+R21b's 20 clock pins held the base's 3, which R22 mended, so the ECO's own
+count is 17 in both. The nearest-pin rule changed nothing there: the five
+``last_column`` flops still reach one leaf, because for each of them twice
+or more its distance to that leaf's nearest pin stayed below the distance
+to any other leaf of the domain. The ECO's views were rebuilt (``make
+eco-views``), and its scan shift simulation passed on the routed netlist
+(all eight chains).
+
+5 Cycle comparison
+==================
+
+``make cycle-compare`` on R22's and R22b's routed netlists printed
+``cycle-compare: 15 passed, 0 failed`` (``runs/r22_cycle_compare.txt``): at
+width 0 the base and the ECO, on RTL and on their netlists from four
+starts, put every one of the 1,536 beats on the base trace's cycle with 925
+refetches; at width 17 the ECO sends 816 beats, the last 901 cycles early,
+with 24 refetches, as in R21.
+
+6 Not run, open
+===============
+
+- No release run: ``make signoff`` from an empty build folder was not run
+  at this state. R22 ran the closing stage and every later step on R21's
+  stages, which R21 built from an empty folder.
+- The zone-width revision is not signed off: its lane selects still cross
+  the sign banks (E23 record), and its four misses stand in
+  ``signoff/pending`` with R22b's figures.
+- The five trials of section 2 ran in a scratch build folder, and their
+  figures are the stage's own readings; only R22a and R22 were signed off.

@@ -37,7 +37,7 @@ extraction (maximum RC at ss, minimum at ff, nominal at tt) and 5% OCV.
 | Hold at every corner, 50 ps uncertainty | met in both modes: +0.050 ns at ff, +0.126 ns at tt, +0.339 ns at ss |
 | Reset pins in test mode | timed in the shift mode: removal +0.666 ns at ff, recovery +18.84 ns at ss |
 | AXI4-Lite clock 40 MHz, divided, synchronous; acquisition clock 40 MHz, asynchronous | `cfg_clk` from the divider's gate, forwarded on `s_axil_aclk`; crossings pass |
-| Port delays 8.75 ns (acq), 6.8 ns (image), 11.25 ns (AXI4-Lite) | in the SDC of both modes; port budgets and port skew pass (0.636 ns worst, against each clock's window) |
+| Port delays 8.75 ns (acq), 6.8 ns (image), 11.25 ns (AXI4-Lite) | in the SDC of both modes; port budgets and port skew pass (sign-off's port skew figure 0.636 ns) |
 | Modes func and shift at 25 MHz; full scan, clock gating | both modes timed at three corners; 8,123 scan registers in eight chains; scan shift simulation passes on the routed netlist |
 | Clock-pin slew 150 ps at tt | met: 132.0 ps worst; clock skew 1.49 ns (sign-off's figure) |
 | Slew, capacitance, antennas | met at every corner in both modes; 0 antenna nets |
@@ -56,14 +56,24 @@ The zone-width revision is the ECO of the specification's late change,
 taken by `make eco` on the base's routed database: the RTL and bench
 patches in `eco/`, 298 new cells (12 flops on existing clock leaves and
 scan chains, 286 gates) placed beside the registers they feed, and a route
-of the patched nets alone. Its last sign-off is R21b, on R21's base before
-R22's closing stage: SIGNOFF FAIL with 26 checks passed. Setup (+0.078 ns
-at ss), hold (+0.046 ns), DRC, LVS, IR, equivalence, the bench, gate
-simulation, frozen and goals (298 cells added, 0 moved, 5 removed) pass;
-427 slew pins at ss (the lane selects, worst 4.965 ns), 3 capacitance
-pins, 7 antenna nets and 20 clock pins over 150 ps at tt miss. The cycle
-comparison passed 15 of 15 on R21's netlists: at width 0 every one of the
-1,536 beats comes on the base trace's cycle, RTL and netlist.
+of the patched nets alone. On R22's database (run R22b) it is **not signed
+off**: its sign-off gives SIGNOFF OPEN with 27 checks passed, open on
+antenna, clocks and electrical, each on a row of `signoff/pending`.
+
+| Target (specification) | Zone-width revision, R22b |
+|---|---|
+| At most 300 cells added or moved; clock tree frozen; new flops on existing clock leaves and scan chains | 298 added, 0 moved, 5 removed, 54 antenna diodes apart; frozen and goals pass; all eight chains shift every bit |
+| Equivalent to the changed RTL | equiv and rtl pass; 24 of 24 gate simulations pass |
+| Width 0 cycle for cycle as the base | 1,536 of 1,536 beats on the base trace's cycles, RTL and routed netlist from four starts, 925 refetches; width 17: 816 beats, the last 901 cycles early, 24 refetches |
+| Core clock 80 MHz at ss, hold at every corner | met: setup +0.079 ns at ss, hold +0.050 ns |
+| Slew, capacitance, antennas | **missed**: 384 slew pins at ss (the lane selects, worst 4.338 ns), 3 capacitance pins (worst 199.2 fF on `u_image_fifo.credit[0]`), 7 antenna nets (worst ratio 3,764.7) |
+| Clock-pin slew 150 ps at tt | **missed**: 17 pins, worst 184.96 ps on a new register |
+| DRC, LVS, IR, power | pass; IR drop 1.86% worst rail; 139.31 mW at tt |
+
+The lane selects cross the sign banks, and the global router sends them
+round the banks, so each carries millimetres of wire behind its `buf_12`
+(0.84 to 0.87 pF on three of them in R21b); the 300-cell limit leaves no
+room for more buffers (E23 and R22 records).
 
 ## Building
 
@@ -96,11 +106,9 @@ Makefile), because the placer and the repairs give other results at another
 count. Run R01 was synthesized with 4 and laid out with 8, so it does not
 repeat exactly from a clean checkout. `make ci` runs the sign-off checks
 beside the flow to the placed database; `.ci/run` in a clean clone of commit
-`fe644ee` with an empty HOME printed `CI: 6 passed, 0 failed` in 29 min
-at low priority beside R21's layout step (30 min at `f136923` beside trial E33, 38.1 min at `d1afa28` beside R19's sign-off steps, 26.2 min alone at `d24d28b`, 28.8 min at `d473093` beside R17b's ECO sign-off, 28.1 min at `001b991` beside R16's ECO step, 25.0 min at `9487064` at low priority beside R15's layout step, 22.2 min alone at `7920540`, 26.0 min at `6b301bf` at low priority beside R13b's sign-off step, 29.7 min at `19567f7` beside
-R12b's ECO route, 28.1 min at
-`1afb070` beside R12's fast-corner round, 29.9 min at `ec435ba`, about 23 min alone at
-`38eeced`, 33 min at R01). The zone-width revision and the
+`3d53eba` with an empty HOME printed `CI: 6 passed, 0 failed` in 30 min at
+low priority beside R22b's ECO step (29 min at `fe644ee` beside R21's
+layout step, 26.2 min alone at `d24d28b`). The zone-width revision and the
 reports have commands of their own.
 
 | Command | What it does |
