@@ -70,6 +70,20 @@ proc slew_violators {} {
   return [lsort -unique $pins]
 }
 
+# The net on a pin named by the checker, "" if none
+proc pin_net {pin} {
+  set slash [string last / $pin]
+  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  return [$iterm getNet]
+}
+
 # The next larger cell of the same family (sky130_fd_sc_hd__buf_2 to _4),
 # none if the family has no larger one that the flow may use
 proc larger_master {master} {
@@ -122,17 +136,8 @@ set sized 0
 for {set step 0} {$step < 3} {incr step} {
   set drivers [dict create]
   foreach pin [slew_violators] {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {[$net getSigType] eq "CLOCK"} {
+    set net [pin_net $pin]
+    if {$net eq "" || [$net getSigType] eq "CLOCK"} {
       continue
     }
     foreach term [$net getITerms] {
@@ -356,17 +361,8 @@ set buffers_added {}
 set new_cells {}
 set splits {}
 foreach pin [slew_violators] {
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    continue
-  }
-  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    continue
-  }
-  set net [$iterm getNet]
-  if {[$net getSigType] eq "CLOCK" || [dict exists $buffers_added [$net getName]] ||
+  set net [pin_net $pin]
+  if {$net eq "" || [$net getSigType] eq "CLOCK" || [dict exists $buffers_added [$net getName]] ||
       [string match closing_net_* [$net getName]]} {
     continue
   }
@@ -475,17 +471,9 @@ report_state "After sizing clock drivers ($clock_sized cells)"
 # stage more in that branch alone.
 set twins 0
 foreach pin [slew_violators] {
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    continue
-  }
-  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
-    continue
-  }
-  set net [$iterm getNet]
-  if {[dict exists $buffers_added [$net getName]] || [string match *_closing_twin [$net getName]]} {
+  set net [pin_net $pin]
+  if {$net eq "" || [$net getSigType] ne "CLOCK" || [dict exists $buffers_added [$net getName]] ||
+      [string match *_closing_twin [$net getName]]} {
     continue
   }
   dict set buffers_added [$net getName] ""
