@@ -88,7 +88,10 @@ to 1.3 mm away.
 ``make final`` ran the stage of trial 4 (commit ``69ea356``) in the build
 folder in 12 minutes, and its sign-off (R22a, section 3) failed on those
 six pins alone. The stage of trial 5 (commit ``d2467d7``) then ran in the
-build folder on the same input:
+build folder on the same input. Commit ``88153f4`` later gathered the
+stage's three copies of one pin lookup into a helper; run again with it in
+the scratch folder, the stage printed the same log and wrote a DEF equal
+to R22's byte for byte. The stage's own lines in R22:
 
 .. code-block:: text
 
