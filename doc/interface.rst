@@ -367,8 +367,8 @@ are listed below.
    ===================================================  =================================================
    Case                                                 Outcome
    ===================================================  =================================================
-   read and write accepted on the same edge (a write    the read is served first, whichever was offered
-   is accepted once both its address and its data are)  first
+   read and write accepted on the same edge             the read is served first, whichever was offered
+                                                        first
    transfers accepted on different edges                served in the order of acceptance, so a read
                                                         sees every write accepted before it
    AXI4-Lite write address before its data, or after    both orders are accepted
@@ -383,6 +383,8 @@ are listed below.
    ``m_img_tready`` low for any time                    no pixel is lost; the coherence pass waits
                                                         before a lane group that would not fit
    ===================================================  =================================================
+
+A write is accepted once both its address and its data have been accepted.
 
 8 Test mode
 ===========
