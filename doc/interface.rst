@@ -126,7 +126,7 @@ Column c (0 to 31) lies over lateral position c and element e over position
 e, both in element pitches. The delay table gives the one-way delay
 D(o, y) in half-sample units (0 to 255) for lateral offset o = 0..31 and row
 y = 0..47. The pair delay of transmit t, receive r and pixel (c, y) is, in
-samples,
+samples::
 
    p(t, r, c, y) = min(127, (D(|c - t|, y) + D(|c - r|, y) + 1) >> 1)
 
@@ -134,7 +134,7 @@ samples,
 -------------
 
 The amplitude of a pixel is the complex sum, over all 256 pairs, of the sample
-of receive channel r during transmit t at sample index p(t, r, c, y):
+of receive channel r during transmit t at sample index p(t, r, c, y)::
 
    A(c, y) = sum over t, r of x(t, r, p(t, r, c, y))
 
@@ -147,12 +147,12 @@ cannot overflow, since 256 samples of -128 give exactly -32768.
 nI(c, y) is the number of the same 256 samples whose I part is negative, and
 nQ the number whose Q part is negative. The exponent table E holds 129
 unsigned bytes, where a byte e stands for e / 256. The coherence factor is the
-16-bit product
+16-bit product::
 
    CF = E[|nI - 128|] * E[|nQ - 128|]
 
 so that index 128 stands for full sign agreement and index 0 for none. Each
-output component is rounded half up and shifted arithmetically:
+output component is rounded half up and shifted arithmetically::
 
    out = (A * CF + 32768) >>> 16
 

@@ -96,10 +96,10 @@ into the other, so neither pass waits at a row change.
 For the amplitude pass it forms four pair delays a cycle, one for each channel
 read in that cycle.
 
-For the coherence pass it keeps, for each lane, a receive term D(|c - r|, y)
-and, for each lane and bank, a transmit term D(|c - 4b - s|, y). The receive
+For the coherence pass it keeps, for each lane, a receive term ``D(|c - r|, y)``
+and, for each lane and bank, a transmit term ``D(|c - 4b - s|, y)``. The receive
 terms form a shift register across the lanes, because a step of r by one
-equals a step of one lane; lane 0 is fed D(|c0 - r - 1|, y). The transmit
+equals a step of one lane; lane 0 is fed ``D(|c0 - r - 1|, y)``. The transmit
 terms also shift by one lane when s steps. Both are loaded in parallel at the
 start of a group. The sums of the next step are rounded and saturated into
 the next-step registers a step ahead, so the refetch loop only chooses between
