@@ -96,5 +96,9 @@ set_output_delay {*}$acq_outside  -min 0.0 [get_ports {scan_out[7]}]
 # ============================================================================
 
 source $constraints_folder/resets.tcl
+
+# test_mode is held at 0 above, so a reset pin reaches only its
+# synchronizers' first stages, where a hold check has no meaning for an
+# asynchronous input.
 set_false_path -hold -from [get_ports {core_rst_n acq_rst_n cfg_rst_n}]
 source $constraints_folder/crossings.tcl
