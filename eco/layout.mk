@@ -22,12 +22,29 @@ export ECO_ROUTE_SCOPE      ?= changed
 export ECO_BOX_GUIDES       ?= 1
 export ECO_ALONE_GUIDES     ?= 0
 export ECO_MARKER_REACH      = 10
-export ECO_DIODE_REACH       = 6
+export ECO_DIODE_MARGIN      = 1.15
+export ECO_DIODES_PER_GATE   = 10
+export ECO_ANTENNA_ROUNDS    = 3
+export ECO_ANTENNA_ROUTE_ITERATIONS = 3
 export ECO_ROUTE_TOP_LAYER  ?= met4
 export ECO_ROUTE_GUIDES     ?= incremental
 export ECO_ROUTE_ADJUSTMENT ?= default
 
-ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_guides.tcl flow/scripts/eco_guide_file.tcl flow/scripts/eco_antennas.tcl flow/scripts/eco_finish.tcl flow/scripts/route_clean.tcl flow/scripts/guides.tcl flow/scripts/eco_patch.py \
+# Clock leaves: a new flop farther than ECO_CLOCK_REACH from every pin of
+# its domain's leaves is placed at the nearest, and joins a leaf whose
+# predicted clock-pin slew at the typical corner stays within the target,
+# 10 ps under the clocks check's 150 ps. The wire figures are per um of the
+# branch to the flop. With 0.13 fF the prediction came 1.6 to 6.7 ps above
+# the slews that sign-off read on R22b's four leaves with new flops (R23
+# record); 0.15 fF keeps a margin. The resistance is met1's in the kit's RC
+# table.
+export ECO_CLOCK_REACH       = 25
+export ECO_TYPICAL_LIB       = $(LIBERTY_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+export ECO_CLOCK_SLEW_TARGET = 0.140
+export ECO_CLOCK_WIRE_CAP    = 0.00015
+export ECO_CLOCK_WIRE_RES    = 0.000893
+
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_leaves.tcl flow/scripts/eco_leaves.py flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/eco_guides.tcl flow/scripts/eco_guide_file.tcl flow/scripts/eco_antennas.tcl flow/scripts/eco_finish.tcl flow/scripts/route_clean.tcl flow/scripts/guides.tcl flow/scripts/eco_patch.py \
                $(STAGE_SCRIPTS)
 
 .PHONY: eco eco-views

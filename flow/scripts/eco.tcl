@@ -366,54 +366,8 @@ foreach inst $added {
   }
 }
 
-# Every other cell is locked while the new cells are legalized.
-set status [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $is_new $inst]} {
-    dict set status $inst [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-}
-set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::env(TIE_CELL_PADDING) \
-  -right $::env(TIE_CELL_PADDING)
-
-# The new gates keep free sites beside them. Packed into the free sites of
-# the coherence terms, they left a 200 x 100 um patch of met1 and met2
-# shorts that the router was still working on after five passes.
-set_placement_padding -instances [get_cells eco_cell_*] -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
-detailed_placement
-dict for {inst placement} $status {
-  $inst setPlacementStatus $placement
-}
-
-# The base was checked without padding, which its diodes and repair buffers
-# do not keep.
-set_placement_padding -global -left 0 -right 0
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-set_placement_padding -instances [get_cells eco_cell_*] -left 0 -right 0
-check_placement -verbose
-
-set moved 0
-foreach inst $added {
-  lassign [$inst getLocation] x y
-  set inside 0
-  foreach room $rooms {
-    lassign $room x1 y1 x2 y2
-    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-      set inside 1
-    }
-  }
-  if {!$inside} {
-    incr moved
-  }
-}
-puts "New cells outside the rooms: $moved"
-
 # ------------------------------------------------------------------------------
-# Clock leaves
+# Clock reach of the new flops
 # ------------------------------------------------------------------------------
 
 proc is_buffer {inst} {
@@ -476,14 +430,96 @@ proc distance_to {inst point} {
   return [expr {abs($x - $px) + abs($y - $py)}]
 }
 
-# A new flop joins the leaf with the nearest pin, its driver or a sink,
-# since the leaf's route branches there. Each flop that a leaf already took
-# counts its distance once more: in R21b five flops on one leaf, 166 to
-# 271 um from its driver, took 17 of its sinks over 150 ps at tt.
-set taken [dict create]
+# A new flop farther than ECO_CLOCK_REACH from every pin of its domain's
+# clock leaves goes to the nearest such pin, and the legalizer below finds
+# it a site there. The wire to a far flop loads the leaf's driver; the
+# domain of the five last_column flops has a single leaf, on a clkbuf_8.
+set reach [ord::microns_to_dbu $::env(ECO_CLOCK_REACH)]
 foreach pair $flops {
   lassign $pair inst model
-  set best ""
+  set nearest ""
+  foreach leaf [clock_leaves $model] {
+    foreach iterm [$leaf getITerms] {
+      set point [[$iterm getInst] getLocation]
+      set distance [distance_to $inst $point]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $point]
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    error "no clock leaf found for [$inst getName]"
+  }
+  lassign $nearest distance point
+  if {$distance > $reach} {
+    $inst setLocation {*}$point
+    puts [format "Clock reach: %s moved %.1f um to a pin of its domain's leaves" [$inst getName] \
+      [ord::dbu_to_microns $distance]]
+  }
+}
+
+# Every other cell is locked while the new cells are legalized.
+set status [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new $inst]} {
+    dict set status $inst [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::env(TIE_CELL_PADDING) \
+  -right $::env(TIE_CELL_PADDING)
+
+# The new gates keep free sites beside them. Packed into the free sites of
+# the coherence terms, they left a 200 x 100 um patch of met1 and met2
+# shorts that the router was still working on after five passes.
+set_placement_padding -instances [get_cells eco_cell_*] -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
+detailed_placement
+dict for {inst placement} $status {
+  $inst setPlacementStatus $placement
+}
+
+# The base was checked without padding, which its diodes and repair buffers
+# do not keep.
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+set_placement_padding -instances [get_cells eco_cell_*] -left 0 -right 0
+check_placement -verbose
+
+set moved 0
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  set inside 0
+  foreach room $rooms {
+    lassign $room x1 y1 x2 y2
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    incr moved
+  }
+}
+puts "New cells outside the rooms: $moved"
+
+# ------------------------------------------------------------------------------
+# Clock leaves
+# ------------------------------------------------------------------------------
+
+# A new flop joins a leaf of its domain that can take its load within
+# ECO_CLOCK_SLEW_TARGET at the typical corner, the one with the nearest pin
+# (driver or sink) of those, since the leaf's route branches there. The
+# leaves' figures come from the start database's wires, extracted with the
+# kit's nominal rules, in sessions of their own; eco_leaves.py predicts each
+# leaf's slew with the flops that join it. The start database is routed, so
+# the extraction reads the wires that its sign-off read.
+set candidates $folder/patch/leaf_candidates.txt
+set file [open $candidates w]
+puts $file "# flop cell leaf distance_um"
+foreach pair $flops {
+  lassign $pair inst model
   foreach leaf [clock_leaves $model] {
     set nearest ""
     foreach iterm [$leaf getITerms] {
@@ -492,20 +528,50 @@ foreach pair $flops {
         set nearest $distance
       }
     }
-    if {$nearest eq ""} {
-      continue
-    }
-    set count [expr {[dict exists $taken [$leaf getName]] ? [dict get $taken [$leaf getName]] : 0}]
-    set cost [expr {$nearest * (1 + $count)}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $leaf $nearest]
+    if {$nearest ne ""} {
+      puts $file [format "%s %s %s %.3f" [$inst getName] [[$inst getMaster] getName] [$leaf getName] \
+        [ord::dbu_to_microns $nearest]]
     }
   }
-  [$inst findITerm CLK] connect [lindex $best 1]
-  touch [lindex $best 1]
-  dict incr taken [[lindex $best 1] getName]
-  puts [format "Clock %-48s %-52s %6.1f um" [$inst getName] [[lindex $best 1] getName] \
-    [ord::dbu_to_microns [lindex $best 2]]]
+}
+close $file
+
+set start_spef $folder/patch/start_typical.spef
+set start_db [file normalize $::env(ECO_START)]
+exec env BUILD_DIR=[file dirname $start_db] EXTRACT_STAGE=[file rootname [file tail $start_db]] \
+  EXTRACT_SPEF=$start_spef EXTRACT_RULES=$::env(RCX_RULES_NOM) \
+  openroad -no_init -no_splash -exit [file join [file dirname [info script]] extract.tcl] \
+  > $folder/logs/eco_leaves_extract.log 2>@ stderr
+set loads $folder/patch/leaf_loads.txt
+exec env ECO_LEAVES_SPEF=$start_spef ECO_LEAVES_CANDIDATES=$candidates ECO_LEAVES_LOADS=$loads \
+  openroad -no_init -no_splash -exit [file join [file dirname [info script]] eco_leaves.tcl] \
+  > $folder/logs/eco_leaves.log 2>@ stderr
+set choice $folder/patch/leaf_choice.txt
+exec python3 [file join [file dirname [info script]] eco_leaves.py] \
+  --liberty $::env(ECO_TYPICAL_LIB) --loads $loads --candidates $candidates \
+  --target $::env(ECO_CLOCK_SLEW_TARGET) --wire-cap $::env(ECO_CLOCK_WIRE_CAP) \
+  --wire-res $::env(ECO_CLOCK_WIRE_RES) --out $choice >@ stdout 2>@ stderr
+
+set file [open $choice]
+set joined 0
+while {[gets $file line] >= 0} {
+  if {[string index $line 0] eq "#"} {
+    continue
+  }
+  # Names keep the database's escapes, so the line is split, not read as a list
+  lassign [regexp -all -inline {\S+} $line] name leaf_name
+  set inst [$block findInst $name]
+  set leaf [$block findNet $leaf_name]
+  if {$inst eq "NULL" || $leaf eq "NULL"} {
+    error "leaf choice names $name on $leaf_name, which the database does not hold"
+  }
+  [$inst findITerm CLK] connect $leaf
+  touch $leaf
+  incr joined
+}
+close $file
+if {$joined != [llength $flops]} {
+  error "leaf choice placed $joined of [llength $flops] new flops"
 }
 
 # ------------------------------------------------------------------------------

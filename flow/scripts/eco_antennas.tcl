@@ -35,25 +35,29 @@ foreach inst [$block getInsts] {
 }
 puts "Cells added, diodes aside: $logic_added of $::env(ECO_CELL_BUDGET)"
 
-# Gates over the limit from the checker's report, as {net pin excess}
+# Gates over the limit from the checker's report, as
+# {net pin excess ratio limit layer}, with each pin's worst excess
 proc gates_over {report} {
   set gates {}
   set file [open $report]
   set net ""
   set pin ""
+  set layer ""
   set ratio 0
   while {[gets $file line] >= 0} {
     if {[regexp {^Net:\s+(\S+)} $line -> net]} {
       set pin ""
     } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} {
     } elseif {[regexp {Partial area ratio:\s+([0-9.]+)} $line -> ratio]} {
     } elseif {[regexp {Required ratio:\s+([0-9.]+).*\(VIOLATED\)} $line -> limit]} {
       set excess [expr {$limit > 0 ? $ratio / $limit : 1e9}]
+      set entry [list $net $pin $excess $ratio $limit $layer]
       set index [lsearch -exact -index 1 $gates $pin]
       if {$index < 0} {
-        lappend gates [list $net $pin $excess]
+        lappend gates $entry
       } elseif {$excess > [lindex $gates $index 2]} {
-        lset gates $index 2 $excess
+        lset gates $index $entry
       }
     }
   }
@@ -61,80 +65,125 @@ proc gates_over {report} {
   return $gates
 }
 
-proc keep_bare {message} {
-  puts $message
-  file copy -force $::folder/routed_bare.odb $::folder/routed.odb
-  exit
+# Diodes needed at a gate whose piece has the given ratio against the
+# rule's limit without diffusion, from the kit's side-area rule for metal
+# (400 up to 0.0125 um2 of diffusion, 2,609 at 0.0225 um2 and linear up to
+# 11,600 at 22.5 um2, on met1 to met5), with the margin of ECO_DIODE_MARGIN.
+# Zero when no number up to ECO_DIODES_PER_GATE reaches it, or on another
+# layer.
+proc diodes_needed {ratio limit layer} {
+  if {![regexp {^met[1-5]$} $layer]} {
+    return 0
+  }
+  set wanted [expr {$ratio * $::env(ECO_DIODE_MARGIN)}]
+  for {set count 1} {$count <= $::env(ECO_DIODES_PER_GATE)} {incr count} {
+    set diffusion [expr {$count * $::diode_area}]
+    set allowed [expr {$diffusion < 0.0225 ? $limit :
+                       2609.0 + ($diffusion - 0.0225) * (11600.0 - 2609.0) / (22.5 - 0.0225)}]
+    if {$wanted <= $allowed} {
+      return $count
+    }
+  }
+  return 0
 }
 
 # The kit's repair reads the global routes, not the wires: on R19's routed
 # database it asked for 587 diodes (E22), and on E25's for 433 with jumpers
 # for 51 nets, and the router was left with over 1,000 violations each time.
-# So each gate over gets one diode beside it, if one diode brings its ratio
-# under the limit: a diode raises a piece's limit from 400 to about 2,770,
-# and ECO_DIODE_REACH is the largest excess taken (6 for 2,400 of 2,770).
-# The nets with diodes are routed again on their guides, since the router
-# leaves a net with wires as it is. If the router is left with violations,
-# the database without diodes goes on, and sign-off's antenna check names
+# So each gate over gets the diodes beside it that bring its ratio under the
+# limit, up to ECO_DIODES_PER_GATE, and the nets with diodes are routed
+# again on their guides, since the router leaves a net with wires as it is.
+# The router's round moves nets without diodes too, base nets among them,
+# and may take them over the limit. So rounds follow while a round leaves
+# gates that diodes mend, up to ECO_ANTENNA_ROUNDS. A round that leaves router violations is undone: the
+# database of the round before goes on, and sign-off's antenna check names
 # its nets.
+# The diode's diffusion area, from the cell LEF (the database's call for it
+# takes an output vector that the Tcl binding does not offer)
+set file [open $::env(CELL_LEF)]
+set lef [read $file]
+close $file
+set at [string first "MACRO $::env(DIODE_CELL)\n" $lef]
+if {$at < 0 || ![regexp {ANTENNADIFFAREA\s+([0-9.]+)} [string range $lef $at end] -> diode_area] ||
+    $diode_area <= 0} {
+  error "no diffusion area for $::env(DIODE_CELL) in $::env(CELL_LEF)"
+}
+unset lef
+puts "Diode diffusion area: $diode_area um2"
 set report $folder/reports/eco_antennas.rpt
-set nets [check_antennas -report_file $report]
-puts "Antenna nets after the router: $nets"
-if {$nets == 0} {
-  keep_bare "No antenna net"
-}
-set chosen {}
-foreach gate [gates_over $report] {
-  if {[lindex $gate 2] <= $::env(ECO_DIODE_REACH)} {
-    lappend chosen $gate
-  }
-}
-puts "Gates over the limit: [llength [gates_over $report]]; one diode mends [llength $chosen]"
-if {[llength $chosen] == 0} {
-  keep_bare "Antenna repair: no gate that one diode mends; the database goes on with $nets antenna nets"
-}
-set added {}
-foreach entry $chosen {
-  lassign $entry name pin excess
-  set net [$block findNet $name]
-  set slash [string last / $pin]
-  set gate [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$net eq "NULL" || $gate eq "NULL"} {
-    error "no net $name or gate $pin"
-  }
-  set inst [odb::dbInst_create $block $diode_master "eco_diode_[llength $added]"]
-  lassign [$gate getLocation] x y
-  $inst setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm DIODE] connect $net
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  lappend added $inst
-}
-set status [dict create]
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    dict set status $inst PLACED
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-dict for {inst placement} $status {
-  $inst setPlacementStatus $placement
-}
-check_placement -verbose
-
 set drc_report $folder/reports/eco_antennas_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ANTENNA_ITERATIONS) -verbose 1
-set markers [llength [drc_markers $drc_report]]
-if {$markers > 0} {
-  set markers [reroute_marked $drc_report $::env(ROUTE_REROUTE_ITERATIONS)]
+file copy -force $folder/routed_bare.odb $folder/routed.odb
+set added {}
+for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+  set nets [check_antennas -report_file $report]
+  file copy -force $report $report.round_$round
+  puts "Antenna round $round: $nets antenna nets before it"
+  if {$nets == 0} {
+    break
+  }
+  set chosen {}
+  set gates [gates_over $report]
+  foreach gate $gates {
+    set count [diodes_needed {*}[lrange $gate 3 5]]
+    if {$count > 0} {
+      lappend chosen [list {*}$gate $count]
+    }
+  }
+  puts "Antenna round $round: [llength $gates] gates over the limit, diodes mend [llength $chosen]"
+  if {[llength $chosen] == 0} {
+    break
+  }
+  set placed {}
+  foreach entry $chosen {
+    lassign $entry name pin excess ratio limit layer count
+    set net [$block findNet $name]
+    set slash [string last / $pin]
+    set gate [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$net eq "NULL" || $gate eq "NULL"} {
+      error "no net $name or gate $pin"
+    }
+    lassign [$gate getLocation] x y
+    set x [expr {$x + [[$gate getMaster] getWidth]}]
+    for {set n 0} {$n < $count} {incr n} {
+      set inst [odb::dbInst_create $block $diode_master "eco_diode_[expr {[llength $added] + [llength $placed]}]"]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm DIODE] connect $net
+      set x [expr {$x + [$diode_master getWidth]}]
+      lappend placed $inst
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $placed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      dict set status $inst PLACED
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {inst placement} $status {
+    $inst setPlacementStatus $placement
+  }
+  check_placement -verbose
+
+  # Past the third pass a single router worker can run for most of an hour
+  # on a few markers; the markers' nets are routed again instead.
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ANTENNA_ROUTE_ITERATIONS) -verbose 1
+  set markers [llength [drc_markers $drc_report]]
+  if {$markers > 0} {
+    set markers [reroute_marked $drc_report $::env(ROUTE_REROUTE_ITERATIONS)]
+  }
+  if {$markers > 0 || ![design_is_routed]} {
+    puts "Antenna round $round: $markers router violations after [llength $placed] diodes; the database\
+          of the round before goes on"
+    break
+  }
+  set added [concat $added $placed]
+  write_db $folder/routed.odb
+  puts "Antenna round $round: [llength $placed] diodes at [llength $chosen] gates, no router violation"
 }
-if {$markers > 0 || ![design_is_routed]} {
-  keep_bare "Antenna repair: $markers router violations after [llength $added] diodes; the database before\
-             them goes on, with $nets antenna nets"
-}
-puts "Antenna repair: [llength $added] diodes, no router violation,\
-      [check_antennas -report_file $report] antenna nets left"
-write_db $folder/routed.odb
+
+puts "Antenna repair: [llength $added] diodes in all"

@@ -65,5 +65,29 @@ if {$new_count > $::env(ECO_CELL_BUDGET)} {
   error "the ECO adds $new_count cells, over its budget of $::env(ECO_CELL_BUDGET)"
 }
 
+# Antenna nets left, the base's apart from the ECO's: a base net is one
+# whose pins the patch left as they were (reports/eco_nets.txt lists the
+# others).
+set changed [dict create]
+set file [open $folder/reports/eco_nets.txt]
+while {[gets $file line] >= 0} {
+  dict set changed [string trim $line] 1
+}
+close $file
+if {[dict size $changed] == 0} {
+  error "eco_nets.txt lists no nets"
+}
+set report $folder/reports/eco_antennas_final.rpt
+set left [check_antennas -report_file $report]
+set base_nets {}
+set file [open $report]
+while {[gets $file line] >= 0} {
+  if {[regexp {^Net:\s+(\S+)} $line -> name] && ![dict exists $changed $name]} {
+    lappend base_nets $name
+  }
+}
+close $file
+puts "Antenna nets left: $left, of them base nets: [llength $base_nets] $base_nets"
+
 write_def $folder/final.def
 save_stage final
