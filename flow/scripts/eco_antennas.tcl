@@ -114,6 +114,7 @@ set report $folder/reports/eco_antennas.rpt
 set drc_report $folder/reports/eco_antennas_drc.rpt
 file copy -force $folder/routed_bare.odb $folder/routed.odb
 set added {}
+set diode_count 0
 for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   set nets [check_antennas -report_file $report]
   file copy -force $report $report.round_$round
@@ -145,7 +146,8 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
     lassign [$gate getLocation] x y
     set x [expr {$x + [[$gate getMaster] getWidth]}]
     for {set n 0} {$n < $count} {incr n} {
-      set inst [odb::dbInst_create $block $diode_master "eco_diode_[expr {[llength $added] + [llength $placed]}]"]
+      set inst [odb::dbInst_create $block $diode_master "eco_diode_$diode_count"]
+      incr diode_count
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       [$inst findITerm DIODE] connect $net
@@ -163,7 +165,10 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
       $inst setPlacementStatus LOCKED
     }
   }
+  # A free site each side of a diode leaves the router room to reach it
+  set_placement_padding -instances [get_cells [lmap inst $placed {$inst getName}]] -left 1 -right 1
   detailed_placement
+  set_placement_padding -instances [get_cells [lmap inst $placed {$inst getName}]] -left 0 -right 0
   dict for {inst placement} $status {
     $inst setPlacementStatus $placement
   }
@@ -176,6 +181,42 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   if {$markers > 0} {
     set markers [reroute_marked $drc_report $::env(ROUTE_REROUTE_ITERATIONS)]
   }
+  # Diodes on a net that the markers name go again, and that net is routed
+  # again without them.
+  if {$markers > 0} {
+    set named [dict create]
+    foreach marker [drc_markers $drc_report] {
+      foreach name [lindex $marker 0] {
+        dict set named $name 1
+      }
+    }
+    set kept {}
+    set dropped 0
+    global_route -start_incremental
+    foreach inst $placed {
+      set net [[$inst findITerm DIODE] getNet]
+      if {$net ne "NULL" && [dict exists $named [$net getName]]} {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        odb::dbInst_destroy $inst
+        mark_for_route $net
+        incr dropped
+      } else {
+        lappend kept $inst
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    set placed $kept
+    if {$dropped > 0} {
+      detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ANTENNA_ROUTE_ITERATIONS) -verbose 1
+      set markers [llength [drc_markers $drc_report]]
+      if {$markers > 0} {
+        set markers [reroute_marked $drc_report $::env(ROUTE_REROUTE_ITERATIONS)]
+      }
+    }
+    puts "Antenna round $round: $dropped diodes on nets at router markers taken out, $markers markers left"
+  }
   if {$markers > 0 || ![design_is_routed]} {
     puts "Antenna round $round: $markers router violations after [llength $placed] diodes; the database\
           of the round before goes on"
@@ -183,7 +224,7 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   }
   set added [concat $added $placed]
   write_db $folder/routed.odb
-  puts "Antenna round $round: [llength $placed] diodes at [llength $chosen] gates, no router violation"
+  puts "Antenna round $round: [llength $placed] diodes, no router violation"
 }
 
 puts "Antenna repair: [llength $added] diodes in all"
