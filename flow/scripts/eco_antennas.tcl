@@ -165,10 +165,7 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
       $inst setPlacementStatus LOCKED
     }
   }
-  # A free site each side of a diode leaves the router room to reach it
-  set_placement_padding -instances [get_cells [lmap inst $placed {$inst getName}]] -left 1 -right 1
   detailed_placement
-  set_placement_padding -instances [get_cells [lmap inst $placed {$inst getName}]] -left 0 -right 0
   dict for {inst placement} $status {
     $inst setPlacementStatus $placement
   }
