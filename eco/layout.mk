@@ -25,6 +25,7 @@ export ECO_MARKER_REACH      = 10
 export ECO_DIODE_MARGIN      = 1.15
 export ECO_DIODES_PER_GATE   = 10
 export ECO_ANTENNA_ROUNDS    = 3
+export ECO_ANTENNA_ATTEMPTS  = 2
 export ECO_ANTENNA_ROUTE_ITERATIONS = 3
 export ECO_ROUTE_TOP_LAYER  ?= met4
 export ECO_ROUTE_GUIDES     ?= incremental
@@ -44,7 +45,7 @@ export ECO_CLOCK_SLEW_TARGET = 0.140
 export ECO_CLOCK_WIRE_CAP    = 0.00015
 export ECO_CLOCK_WIRE_RES    = 0.000893
 
-ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_leaves.tcl flow/scripts/eco_leaves.py flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/eco_guides.tcl flow/scripts/eco_guide_file.tcl flow/scripts/eco_antennas.tcl flow/scripts/eco_finish.tcl flow/scripts/route_clean.tcl flow/scripts/guides.tcl flow/scripts/eco_patch.py \
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_leaves.tcl flow/scripts/eco_leaves.py flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/eco_guides.tcl flow/scripts/eco_guide_file.tcl flow/scripts/eco_antennas.tcl flow/scripts/eco_antenna_rounds.tcl flow/scripts/eco_finish.tcl flow/scripts/route_clean.tcl flow/scripts/guides.tcl flow/scripts/eco_patch.py \
                $(STAGE_SCRIPTS)
 
 .PHONY: eco eco-views

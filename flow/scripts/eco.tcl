@@ -1140,7 +1140,7 @@ dict for {name master} $start_cells {
   puts $file [list $name $master]
 }
 close $file
-foreach script {eco_antennas.tcl eco_finish.tcl} {
+foreach script {eco_antenna_rounds.tcl eco_finish.tcl} {
   exec openroad -no_init -no_splash -exit [file join [file dirname [info script]] $script] \
     >@ stdout 2>@ stderr
 }

@@ -1,14 +1,24 @@
 # ==============================================================================
 # eco_antennas.tcl
-# Antenna repair of the zone-width ECO on its routed database
+# One antenna round of the zone-width ECO on its routed database
 # ==============================================================================
+
+# eco.tcl runs this session once a round, on routed.odb, which it first
+# copies from routed_bare.odb. The session writes routed.odb again only
+# when its round leaves no router violation, and its outcome in
+# reports/eco_antennas_round.txt:
+#   clean N D     N antenna nets before it, D diodes added, no marker left
+#   done N        N antenna nets (0 or none that diodes mend), nothing added
+#   markers N M   M router markers left, routed.odb as it was; the nets
+#                 with new diodes that the markers name follow, one a line
+# Nets listed in reports/eco_antennas_skip.txt get no diodes.
 
 set session_corners {slow}
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] route_clean.tcl]
 source [file join [file dirname [info script]] guides.tcl]
 set folder $::env(BUILD_DIR)
-read_db $folder/routed_bare.odb
+read_db $folder/routed.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_constraints
@@ -94,10 +104,10 @@ proc diodes_needed {ratio limit layer} {
 # limit, up to ECO_DIODES_PER_GATE, and the nets with diodes are routed
 # again on their guides, since the router leaves a net with wires as it is.
 # The router's round moves nets without diodes too, base nets among them,
-# and may take them over the limit. So rounds follow while a round leaves
-# gates that diodes mend, up to ECO_ANTENNA_ROUNDS. A round that leaves router violations is undone: the
-# database of the round before goes on, and sign-off's antenna check names
-# its nets.
+# and may take them over the limit, so eco.tcl runs rounds while one leaves
+# gates that diodes mend. A round that leaves router markers is taken again
+# from the same database without diodes on the nets that they name.
+
 # The diode's diffusion area, from the cell LEF (the database's call for it
 # takes an output vector that the Tcl binding does not offer)
 set file [open $::env(CELL_LEF)]
@@ -109,119 +119,112 @@ if {$at < 0 || ![regexp {ANTENNADIFFAREA\s+([0-9.]+)} [string range $lef $at end
   error "no diffusion area for $::env(DIODE_CELL) in $::env(CELL_LEF)"
 }
 unset lef
-puts "Diode diffusion area: $diode_area um2"
+
+proc outcome {args} {
+  set file [open $::folder/reports/eco_antennas_round.txt w]
+  puts $file [join $args \n]
+  close $file
+  puts "Antenna round: [lindex $args 0]"
+  exit
+}
+
+set skip [dict create]
+if {[file exists $folder/reports/eco_antennas_skip.txt]} {
+  set file [open $folder/reports/eco_antennas_skip.txt]
+  while {[gets $file line] >= 0} {
+    if {[string trim $line] ne ""} {
+      dict set skip [string trim $line] 1
+    }
+  }
+  close $file
+}
+
 set report $folder/reports/eco_antennas.rpt
 set drc_report $folder/reports/eco_antennas_drc.rpt
-file copy -force $folder/routed_bare.odb $folder/routed.odb
-set added {}
-set diode_count 0
-for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-  set nets [check_antennas -report_file $report]
-  file copy -force $report $report.round_$round
-  puts "Antenna round $round: $nets antenna nets before it"
-  if {$nets == 0} {
-    break
+set nets [check_antennas -report_file $report]
+puts "Antenna nets before the round: $nets"
+if {$nets == 0} {
+  outcome "done 0"
+}
+set chosen {}
+set gates [gates_over $report]
+foreach gate $gates {
+  set count [diodes_needed {*}[lrange $gate 3 5]]
+  if {$count > 0 && ![dict exists $skip [lindex $gate 0]]} {
+    lappend chosen [list {*}$gate $count]
   }
-  set chosen {}
-  set gates [gates_over $report]
-  foreach gate $gates {
-    set count [diodes_needed {*}[lrange $gate 3 5]]
-    if {$count > 0} {
-      lappend chosen [list {*}$gate $count]
-    }
-  }
-  puts "Antenna round $round: [llength $gates] gates over the limit, diodes mend [llength $chosen]"
-  if {[llength $chosen] == 0} {
-    break
-  }
-  set placed {}
-  foreach entry $chosen {
-    lassign $entry name pin excess ratio limit layer count
-    set net [$block findNet $name]
-    set slash [string last / $pin]
-    set gate [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$net eq "NULL" || $gate eq "NULL"} {
-      error "no net $name or gate $pin"
-    }
-    lassign [$gate getLocation] x y
-    set x [expr {$x + [[$gate getMaster] getWidth]}]
-    for {set n 0} {$n < $count} {incr n} {
-      set inst [odb::dbInst_create $block $diode_master "eco_diode_$diode_count"]
-      incr diode_count
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      [$inst findITerm DIODE] connect $net
-      set x [expr {$x + [$diode_master getWidth]}]
-      lappend placed $inst
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set status [dict create]
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $placed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      dict set status $inst PLACED
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  dict for {inst placement} $status {
-    $inst setPlacementStatus $placement
-  }
-  check_placement -verbose
+}
+puts "Gates over the limit: [llength $gates]; diodes mend [llength $chosen], on nets not skipped"
+if {[llength $chosen] == 0} {
+  outcome "done $nets"
+}
 
-  # Past the third pass a single router worker can run for most of an hour
-  # on a few markers; the markers' nets are routed again instead.
-  detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ANTENNA_ROUTE_ITERATIONS) -verbose 1
-  set markers [llength [drc_markers $drc_report]]
-  if {$markers > 0} {
-    set markers [reroute_marked $drc_report $::env(ROUTE_REROUTE_ITERATIONS)]
+# New diodes are numbered on from the highest number in the database
+set number 0
+foreach inst [$block getInsts] {
+  if {[regexp {^eco_diode_([0-9]+)$} [$inst getName] -> n] && $n >= $number} {
+    set number [expr {$n + 1}]
   }
-  # Diodes on a net that the markers name go again, and that net is routed
-  # again without them.
-  if {$markers > 0} {
-    set named [dict create]
-    foreach marker [drc_markers $drc_report] {
-      foreach name [lindex $marker 0] {
+}
+set placed {}
+foreach entry $chosen {
+  lassign $entry name pin excess ratio limit layer count
+  set net [$block findNet $name]
+  set slash [string last / $pin]
+  set gate [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$net eq "NULL" || $gate eq "NULL"} {
+    error "no net $name or gate $pin"
+  }
+  lassign [$gate getLocation] x y
+  set x [expr {$x + [[$gate getMaster] getWidth]}]
+  for {set n 0} {$n < $count} {incr n} {
+    set inst [odb::dbInst_create $block $diode_master "eco_diode_$number"]
+    incr number
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm DIODE] connect $net
+    set x [expr {$x + [$diode_master getWidth]}]
+    lappend placed $inst
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set status [dict create]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $placed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    dict set status $inst PLACED
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {inst placement} $status {
+  $inst setPlacementStatus $placement
+}
+check_placement -verbose
+
+# Past the third pass a single router worker can run for most of an hour
+# on a few markers; the markers' nets are routed again instead, once.
+set ::env(REROUTE_RETRIES) 1
+detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ANTENNA_ROUTE_ITERATIONS) -verbose 1
+set markers [llength [drc_markers $drc_report]]
+if {$markers > 0} {
+  set markers [reroute_marked $drc_report $::env(ROUTE_REROUTE_ITERATIONS)]
+}
+if {$markers > 0 || ![design_is_routed]} {
+  set with_diodes [dict create]
+  foreach entry $chosen {
+    dict set with_diodes [lindex $entry 0] 1
+  }
+  set named [dict create]
+  foreach marker [drc_markers $drc_report] {
+    foreach name [lindex $marker 0] {
+      if {[dict exists $with_diodes $name]} {
         dict set named $name 1
       }
     }
-    set kept {}
-    set dropped 0
-    global_route -start_incremental
-    foreach inst $placed {
-      set net [[$inst findITerm DIODE] getNet]
-      if {$net ne "NULL" && [dict exists $named [$net getName]]} {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        odb::dbInst_destroy $inst
-        mark_for_route $net
-        incr dropped
-      } else {
-        lappend kept $inst
-      }
-    }
-    global_route -end_incremental -allow_congestion
-    set placed $kept
-    if {$dropped > 0} {
-      detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ANTENNA_ROUTE_ITERATIONS) -verbose 1
-      set markers [llength [drc_markers $drc_report]]
-      if {$markers > 0} {
-        set markers [reroute_marked $drc_report $::env(ROUTE_REROUTE_ITERATIONS)]
-      }
-    }
-    puts "Antenna round $round: $dropped diodes on nets at router markers taken out, $markers markers left"
   }
-  if {$markers > 0 || ![design_is_routed]} {
-    puts "Antenna round $round: $markers router violations after [llength $placed] diodes; the database\
-          of the round before goes on"
-    break
-  }
-  set added [concat $added $placed]
-  write_db $folder/routed.odb
-  puts "Antenna round $round: [llength $placed] diodes, no router violation"
+  outcome "markers $nets $markers" {*}[dict keys $named]
 }
-
-puts "Antenna repair: [llength $added] diodes in all"
+write_db $folder/routed.odb
+outcome "clean $nets [llength $placed]"
