@@ -156,10 +156,10 @@ timing models, netlist, SPEF and SDC of both modes from its routed database
 into ``build/nakusp_tfm_eco/views/``, with the same scripts as the base.
 
 The zone-width revision is not signed off. Its routed database of run
-R22b meets setup and hold but breaks the antenna rule on 7 nets, misses
-the slew limit on 384 pins and the capacitance limit on 3 at ss, and has
-17 clock pins over 150 ps at tt, mostly on the lane selects, which cross
-the sign banks (run records E23 and R22), so it is not yet fit for
-tape-out. Until it is, the base revision's timing
+R23b meets setup, hold and the clock-pin slew limit, but breaks the
+antenna rule on 2 nets and misses the slew limit on 387 pins at ss,
+mostly on the lane selects, which cross the sign banks, and the
+capacitance limit on 4 (run records E23 and R23), so it is not yet fit
+for tape-out. Until it is, the base revision's timing
 models serve it only as an estimate, since the change adds logic on paths
 from the register block and into the next-step delay registers.

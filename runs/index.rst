@@ -92,6 +92,8 @@ T01 and the kit's KLayout deck from R01 on.
    R22a   R21, closing stage with buffers   sign-off     +0.108   0.00     +0.049   0         0      559,740 um2
    R22    R22a with a clock net split       sign-off     +0.108   0.00     +0.050   0         0      559,807 um2
    R22b   ECO of R22's base, sign-off       sign-off     +0.079   0.00     +0.050   n/a       0      563,651 um2
+   R23    R22's base, sign-off again        sign-off     +0.108   0.00     +0.050   0         0      559,807 um2
+   R23b   ECO, leaves by slew, antennas     sign-off     +0.085   0.00     +0.050   n/a       0      563,726 um2
    =====  ================================  ===========  =======  =======  =======  ========  =====  ============
 
 The bench, coverage and mutant checks are recorded in B01, and the zone-width
@@ -187,3 +189,9 @@ R22a and R22 are ``make final`` on R21's stages with the closing stage of
 with ``--record`` gives SIGNOFF PASS (R22 record). R22b is ``make eco``,
 ``make eco-views``, the scan shift simulation and the ECO's sign-off with
 ``--record`` on R22's database.
+R23 is the base's sign-off on R22's database after ``make views`` at
+``7d59565`` (SIGNOFF PASS). R23b is ``make eco`` at ``3584fea`` on R22's
+database, its antenna rounds and finish run by hand on the make run's
+routed database, then ``make eco-views``, the scan shift simulation, the
+ECO's sign-off with ``--record`` and ``make cycle-compare`` (R23
+record).

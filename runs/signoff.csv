@@ -26,18 +26,18 @@ nakusp_tfm_eco,bench_lanes,16
 nakusp_tfm_eco,bench_narrow_coherence_cycles,6168
 nakusp_tfm_eco,bench_narrow_coherence_refetches,24
 nakusp_tfm_eco,bench_narrow_frame_cycles,121196
-nakusp_tfm_eco,cell_area_um2,563651
+nakusp_tfm_eco,cell_area_um2,563726
 nakusp_tfm_eco,coherence_fetch_lane_cycles,98304
 nakusp_tfm_eco,core_area_um2,9.66712e+06
 nakusp_tfm_eco,die_area_um2,9.80185e+06
 nakusp_tfm_eco,eco_cells_changed,298
 nakusp_tfm_eco,excepted_endpoints,658
 nakusp_tfm_eco,exceptions,12
-nakusp_tfm_eco,hold_slack_ns,0.049895
+nakusp_tfm_eco,hold_slack_ns,0.049876
 nakusp_tfm_eco,max_delays_ns,12.5
 nakusp_tfm_eco,period_ns,12.5
-nakusp_tfm_eco,power_mw,139.307
-nakusp_tfm_eco,setup_slack_ns,0.078629
+nakusp_tfm_eco,power_mw,139.301
+nakusp_tfm_eco,setup_slack_ns,0.085109
 nakusp_tfm_eco,synth_cells,38081
 nakusp_tfm_eco,timed_endpoints,39249
-nakusp_tfm_eco,wire_length_um,3.92671e+06
+nakusp_tfm_eco,wire_length_um,3.9265e+06

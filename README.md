@@ -22,10 +22,12 @@ the one change after the RTL freeze, whose two faults the bench tests
 an empty build folder at that commit, with the closing stage run again at
 `d2467d7`: three long nets round `sign_bank_3` got a buffer halfway along
 their old routes, a clock net 1.2 mm long was split between its driver and
-a twin, and a port tap was sized up (R22 record). The zone-width revision
-`nakusp_tfm_eco` is **not signed off** (run R22b, below). No release run
-was made of this state: release 1.1 (`d1afa28`) is the last, and it holds
-the RTL before `fe644ee`.
+a twin, and a port tap was sized up (R22 record). Run R23 signed the same
+database off again after a comment in the views' constraints
+(`SIGNOFF PASS nakusp_tfm: 30 passed`, R23 record). The zone-width
+revision `nakusp_tfm_eco` is **not signed off** (run R23b, below). No
+release run was made of this state: release 1.1 (`d1afa28`) is the last,
+and it holds the RTL before `fe644ee`.
 
 The figures below come from sign-off run R22 at the slow corner (ss,
 1.60 V, 100 C) for setup and at every corner for hold, with the kit's
@@ -55,25 +57,31 @@ extraction (maximum RC at ss, minimum at ff, nominal at tt) and 5% OCV.
 The zone-width revision is the ECO of the specification's late change,
 taken by `make eco` on the base's routed database: the RTL and bench
 patches in `eco/`, 298 new cells (12 flops on existing clock leaves and
-scan chains, 286 gates) placed beside the registers they feed, and a route
-of the patched nets alone. On R22's database (run R22b) it is **not signed
-off**: its sign-off gives SIGNOFF OPEN with 27 checks passed, open on
-antenna, clocks and electrical, each on a row of `signoff/pending`.
+scan chains, 286 gates placed beside the registers they feed), and a route
+of the patched nets alone. A new flop farther than 25 um from its
+domain's clock leaves is placed at the nearest leaf pin, and each joins a
+leaf whose clock-pin slew at tt, as the stage predicts it from the start
+database's wires, stays within 140 ps; the antenna repair runs in rounds. On R22's database (run R23b, at
+`3584fea`) it is **not signed off**: its sign-off gives SIGNOFF OPEN with
+28 checks passed, open on antenna and electrical, each on a row of
+`signoff/pending`.
 
-| Target (specification) | Zone-width revision, R22b |
+| Target (specification) | Zone-width revision, R23b |
 |---|---|
-| At most 300 cells added or moved; clock tree frozen; new flops on existing clock leaves and scan chains | 298 added, 0 moved, 5 removed, 54 antenna diodes apart; frozen and goals pass; all eight chains shift every bit |
+| At most 300 cells added or moved; clock tree frozen; new flops on existing clock leaves and scan chains | 298 added, 0 moved, 5 removed, 77 antenna diodes apart; frozen and goals pass; all eight chains shift every bit |
 | Equivalent to the changed RTL | equiv and rtl pass; 24 of 24 gate simulations pass |
 | Width 0 cycle for cycle as the base | 1,536 of 1,536 beats on the base trace's cycles, RTL and routed netlist from four starts, 925 refetches; width 17: 816 beats, the last 901 cycles early, 24 refetches |
-| Core clock 80 MHz at ss, hold at every corner | met: setup +0.079 ns at ss, hold +0.050 ns |
-| Slew, capacitance, antennas | **missed**: 384 slew pins at ss (the lane selects, worst 4.338 ns), 3 capacitance pins (worst 199.2 fF on `u_image_fifo.credit[0]`), 7 antenna nets (worst ratio 3,764.7) |
-| Clock-pin slew 150 ps at tt | **missed**: 17 pins, worst 184.96 ps on a new register |
-| DRC, LVS, IR, power | pass; IR drop 1.86% worst rail; 139.31 mW at tt |
+| Core clock 80 MHz at ss, hold at every corner | met: setup +0.085 ns at ss, hold +0.050 ns at ff |
+| Clock-pin slew 150 ps at tt | met: 132.0 ps worst, on a base port tap; the leaf of the five new `last_column` flops reads 118.3 ps on the views' SPEF (R23 record) |
+| Slew, capacitance, antennas | **missed**: 387 slew pins at ss (the lane selects, worst 4.472 ns), 4 capacitance pins (worst 198.2 fF on `u_image_fifo.credit[0]`), 2 antenna nets (`eco_net_71` and `eco_net_80`, lane selects; no base net) |
+| DRC, LVS, IR, power | pass; IR drop 1.86% worst rail; 139.30 mW at tt |
 
 The lane selects cross the sign banks, and the global router sends them
 round the banks, so each carries millimetres of wire behind its `buf_12`
 (0.84 to 0.87 pF on three of them in R21b); the 300-cell limit leaves no
-room for more buffers (E23 and R22 records).
+room for more buffers (E23 and R22 records). Of the two antenna nets,
+`eco_net_80` needs more diodes than the repair gives a gate (ten), and the
+router could not finish `eco_net_71` with its diodes (R23 record).
 
 ## Building
 
@@ -114,7 +122,7 @@ reports have commands of their own.
 | Command | What it does |
 |---|---|
 | `make eco-src`, `make eco-bench`, `make eco-synth` | the zone-width revision: patched copy under `build/eco/src`, its 12 bench runs, its synthesis |
-| `make eco` | the zone-width ECO on the base's final database (`ECO_START=`): patch, placement, timing and slew sizing of the new cells, and a route of the patched nets alone (`ECO_ROUTE_SCOPE=changed`, the default, or `all` for the whole block), each on the box of its pins, on its base guides where that box holds a macro, and otherwise on the incremental global route's guides (`ECO_ROUTE_GUIDES=incremental`, the default; `ECO_ALONE_GUIDES=1` routes those globally on their own), or in a session of their own (`held`, or `alone` for a global route that sees no other net; `ECO_ROUTE_ADJUSTMENT=`), then an antenna round that puts one diode at each gate over the rule that one diode mends |
+| `make eco` | the zone-width ECO on the base's final database (`ECO_START=`): patch, placement, timing and slew sizing of the new cells, and a route of the patched nets alone (`ECO_ROUTE_SCOPE=changed`, the default, or `all` for the whole block), each on the box of its pins, on its base guides where that box holds a macro, and otherwise on the incremental global route's guides (`ECO_ROUTE_GUIDES=incremental`, the default; `ECO_ALONE_GUIDES=1` routes those globally on their own), or in a session of their own (`held`, or `alone` for a global route that sees no other net; `ECO_ROUTE_ADJUSTMENT=`). A new flop farther than `ECO_CLOCK_REACH` from its domain's clock leaves is placed at the nearest leaf pin, and joins the nearest leaf whose clock-pin slew at tt, predicted from the start database's extracted wires and the driver's Liberty table, stays within `ECO_CLOCK_SLEW_TARGET`. Then up to `ECO_ANTENNA_ROUNDS` antenna rounds put at each gate over the rule the diodes that its ratio needs, and take them out again from a net that the router cannot finish |
 | `make eco-views` | the hand-off views of the zone-width revision in `build/nakusp_tfm_eco/views/` |
 | `make cycle-compare` | the workload's beat cycles of both revisions against the base trace, on RTL and on netlists given by `NETLIST=` and `ECO_NETLIST=` |
 | `make macro-pin-report` | worst slew at ss on every SRAM's address and mask pins |
@@ -125,13 +133,18 @@ Closed: the specification, interface and integration documents, the
 reference model, the RTL at 16 lanes (frozen at `d55b527`, changed once at
 `fe644ee`), the self-checking bench (12 runs), the coverage and mutant bars,
 the constraints of both modes, the flow from synthesis to GDS with the
-hand-off views, and the base revision's sign-off (R22). Lock passes in R22,
-which ran in the working checkout beside the locked copy.
+hand-off views, and the base revision's sign-off (R22, again in R23).
+Lock passes in R23, which ran in the working checkout beside the locked
+copy.
 
 Open (`signoff/pending` lists each miss with its figure):
 
-- The zone-width revision is not signed off (below, and the E23, R21 and
-  R22 records).
+- The zone-width revision is not signed off (above, and the E23, R21, R22
+  and R23 records).
+- The ECO's antenna rounds can leave a base net over the rule: in a trial
+  on R22b's routed database a round whose router kept markers on base
+  nets was undone with two base nets over (R23 record, section 3). In
+  R23b no base net is over.
 - No release run of the current state was made. `make signoff` rebuilds
   every stage from an empty build folder and takes about six hours with
   both revisions; R21 ran its layout step from an empty folder, and R22
@@ -150,7 +163,7 @@ Open (`signoff/pending` lists each miss with its figure):
 - The bench takes 33 to 43 s under the sign-off command depending on load,
   against its 40 s budget; it took 50 s in a CI run beside a layout run.
 
-The history of the flow, from the first full pass R01 to R22, is in
+The history of the flow, from the first full pass R01 to R23, is in
 `runs/index.rst` and the run records there.
 
 ## Releases
