@@ -136,11 +136,13 @@ was undone, with 4 nets left, two of them base nets (``offset[5]`` and
 ``net24058``). The rounds do not assure that no base net is left over the
 rule; ``eco_finish.tcl`` names any that are.
 
-The make run of R23b was stopped in its first antenna session by a kill
-meant for that trial. The antenna rounds and ``eco_finish.tcl`` were then
-run by hand on its ``routed_bare.odb``, at ``3584fea`` with make's
-environment and 8 threads, followed by the stream to GDS; the ECO's log in
-the build folder joins both parts.
+The make run of R23b started at ``f77b40e`` and was stopped in its first
+antenna session by a kill meant for that trial. ``eco.tcl`` at
+``3584fea`` differs from ``f77b40e``'s only in the antenna script that it
+runs, so the make run's ``routed_bare.odb`` stands for ``3584fea``'s. The
+antenna rounds and ``eco_finish.tcl`` of ``3584fea`` were then run by hand
+on it, with make's environment and 8 threads, followed by the stream to
+GDS; the ECO's log in the build folder joins both parts.
 
 4 Base sign-off (R23)
 =====================
