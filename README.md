@@ -114,9 +114,9 @@ Makefile), because the placer and the repairs give other results at another
 count. Run R01 was synthesized with 4 and laid out with 8, so it does not
 repeat exactly from a clean checkout. `make ci` runs the sign-off checks
 beside the flow to the placed database; `.ci/run` in a clean clone of commit
-`3d53eba` with an empty HOME printed `CI: 6 passed, 0 failed` in 30 min at
-low priority beside R22b's ECO step (29 min at `fe644ee` beside R21's
-layout step, 26.2 min alone at `d24d28b`). The zone-width revision and the
+`18bc79f` with an empty HOME printed `CI: 6 passed, 0 failed` in 28 min
+alone (30 min at `3d53eba` at low priority beside R22b's ECO step, 26.2
+min alone at `d24d28b`). The zone-width revision and the
 reports have commands of their own.
 
 | Command | What it does |
